@@ -1,0 +1,434 @@
+.. ----------------------------------------------------------------
+.. interface.rst  Ports, formats, registers and ordering rules
+.. ----------------------------------------------------------------
+
+=====================================
+Otaru-VLS interface specification
+=====================================
+
+Otaru-VLS takes put records from the host command path, packs them into
+16 KiB flash pages, sends the pages to the flash channel sequencers and
+reports every placed record to the host's index. A garbage collector
+chooses sealed segments by cost-benefit score, reads their pages back
+from the sequencers and puts the live records in again. This document
+gives what is seen at the ports, fully enough to verify the block from.
+The level is ``otaru`` with the parameter ``NUM_HEADS``.
+
+1 Ports
+=======
+
+1.1 Clocks, resets and test
+---------------------------
+
+The south edge carries the ports in the table below.
+
+============== ===== ===== =================================================
+Port           Dir   Width Function
+============== ===== ===== =================================================
+clk_core       in    1     core clock, 1.05 GHz (952 ps)
+clk_fab        in    1     AXI4 clock, 700 MHz (1428 ps), asynchronous
+core_rst_n     in    1     core reset, active low, asynchronous assertion
+fab_rst_n      in    1     AXI4 reset, active low, asynchronous assertion
+scan_en        in    1     scan shift enable, 0 in functional mode
+scan_mode      in    1     test mode, 0 in functional mode
+scan_in        in    32    scan chain inputs
+scan_out       out   32    scan chain outputs
+============== ===== ===== =================================================
+
+1.2 Streams and AXI4
+--------------------
+
+All other ports sit on the north edge, west to east, in the order of the
+table. Every stream follows AXI4-Stream rules: a transfer completes in a
+cycle in which ``tvalid`` and ``tready`` are both high, and a master never
+withdraws ``tvalid`` or changes its payload before the transfer.
+
+======= ================== ======== =====================================
+Order   Prefix             Clock    Signals
+======= ================== ======== =====================================
+1       ``put_`` (in)      clk_core tdata[255:0], tkeep[31:0], tlast,
+                                    tvalid, tready
+2       ``idx_`` (out)     clk_core tdata[127:0], tuser[1:0], tvalid,
+                                    tready
+3       ``page_`` (out)    clk_core tdata[255:0], tuser[26:0], tlast,
+                                    tvalid, tready
+4       ``vic_`` (in)      clk_core tdata[255:0], tuser[26:0], tlast,
+                                    tvalid, tready
+5       ``axi_`` (master)  clk_fab  AW: id[3:0], addr[39:0], len[7:0],
+                                    size[2:0], burst[1:0], valid, ready;
+                                    W: data[255:0], strb[31:0], last,
+                                    valid, ready; B: id[3:0], resp[1:0],
+                                    valid, ready; AR as AW; R: id[3:0],
+                                    data[255:0], resp[1:0], last, valid,
+                                    ready
+======= ================== ======== =====================================
+
+Byte ``i`` of a 256-bit beat is ``tdata[8i+7:8i]``, and byte 0 comes
+first in a record or page. A word is 8 bytes, and word ``j`` of a beat is
+bytes ``8j`` to ``8j+7``.
+
+2 Formats
+=========
+
+2.1 Location and page address
+-----------------------------
+
+A location names one record in the 2 TiB drive. The drive has 8,192
+segments of 256 MiB, a segment has 16,384 pages of 16 KiB, and at most 32
+records start in a page.
+
+=========== ======= =====================================
+Field       Bits    Meaning
+=========== ======= =====================================
+segment     31:19   segment, 0 to 8191
+page        18:5    page within the segment, 0 to 16383
+slot        4:0     record slot within the page, 0 to 31
+=========== ======= =====================================
+
+A page address on ``page_tuser`` and ``vic_tuser`` is the upper 27 bits
+of a location: segment in bits 26:14 and page in bits 13:0. The location
+0xFFFFFFFF marks a host put as the old location of an update, so no
+record is ever placed there (section 4.4).
+
+2.2 Put packets
+---------------
+
+The put stream carries packets, each ending with ``put_tlast``. The
+first beat's byte 0 is the opcode.
+
+====== ================ ==========================================
+Opcode Packet           First-beat fields
+====== ================ ==========================================
+0x01   put record       hint [9:8], length [28:16], key [127:64]
+0x02   register write   register [15:8], value [127:64]
+0x03   register read    register [15:8]
+0x04   segment grant    segment [28:16]
+0x05   flush            none
+0x06   release          segment [28:16], units [54:32]
+0x07   victim answer    abort [8]
+0x08   victim end       segment [28:16], pages [46:32]
+0x09   segment load     segment [28:16], units [54:32], seal time [79:64]
+====== ================ ==========================================
+
+A put record's length is the value length in bytes, 0 to 4096. The value
+follows in ``ceil(length / 32)`` beats, byte 0 of the value in byte 0 of
+the second beat, and ``put_tlast`` is on the last of them (on the first
+beat for length 0). Value bytes past the length, and bytes whose
+``put_tkeep`` bit is low, are stored as zero. A put record with length
+over 4096 is malformed.
+
+A control packet (opcodes 0x02 to 0x09) is one beat. Any further beats up
+to ``put_tlast`` are discarded and counted as malformed, and the packet
+still acts. A put record whose ``put_tlast`` comes before its last value
+beat is completed with zero bytes and counted as malformed. One whose
+last value beat lacks ``put_tlast`` ends there, and the beats up to
+``put_tlast`` are discarded and counted as malformed. A packet with any
+other opcode is discarded up to ``put_tlast`` and counted as unknown.
+Bits not named in the table are ignored.
+
+2.3 Records
+-----------
+
+A record is 8-byte aligned in its page and has three parts. Its footprint
+is ``24 + 8 * ceil(length / 8)`` bytes, at most 4,120.
+
+============ ======= ===================================================
+Word         Bytes   Contents
+============ ======= ===================================================
+0            0-7     key hash
+1            8-15    length [12:0], hint [17:16], sequence [63:32]
+2 .. n+1     n words value, zero past the length
+n+2          8 bytes CRC [31:0], dead [32], zero [63:33]
+============ ======= ===================================================
+
+The CRC is the CRC-32C polynomial (0x1EDC6F41) over words 0 to n+1,
+bytes in order and each byte most significant bit first, with the
+register preset to zero, no reflection and no final inversion. The
+sequence is the put's number in acceptance order (register SEQUENCE). A
+relocated record keeps its header unchanged. The dead bit is set only in
+a cancelled copy of a relocated record (section 4.4), whose CRC then
+covers the data as copied.
+
+2.4 Pages
+---------
+
+A page is 512 beats. Beats 0 to 509 (16,320 bytes, 2,040 words) hold
+records, and beats 510 and 511 hold the slot table of 32 entries of 16
+bits, entry ``i`` in bytes ``2i`` and ``2i+1`` of those 64 bytes.
+
+========== =====================================================
+Bits       Slot entry
+========== =====================================================
+15         used: a record starts in this slot
+14         dead: the record was cancelled and must not be read
+13:11      zero
+10:0       word offset of the record's first word in the page
+========== =====================================================
+
+Slots are used in order from 0. A record may continue past beat 509 into
+the same head's next page of the same segment, where it fills the first
+words before any listed record. No record crosses the end of a segment.
+Words after the last record are zero. A page is sealed when:
+
+- its records reach word 2040, or the next record cannot start in it;
+- 32 records start in it (31 in page 16383 of segment 8191);
+- its head has been idle for IDLE_SEAL cycles (when not zero);
+- a flush packet arrives, or a victim half is finished (section 4.6);
+- it is the first page that the head opens after a core reset or flush,
+  and it reaches ``floor(2040 * (h + 1) / NUM_HEADS)`` words, h being the
+  head's number. This keeps the heads' seal points apart.
+
+A record that cannot start in the last page of its segment seals that
+page and goes to a new segment.
+
+2.5 Index stream messages
+-------------------------
+
+Every message is one beat. ``idx_tuser`` gives its type.
+
+===== ============== =================================================
+tuser Message        tdata
+===== ============== =================================================
+0     update         key [63:0], new location [95:64], old [127:96]
+1     victim         segment [12:0], score [30:16]
+2     victim done    segment [12:0], pages processed [46:32]
+3     notice         kind [7:0], segment [28:16], page [45:32],
+                     value [127:64]
+===== ============== =================================================
+
+The notice kinds are listed below. Victim errors stop the relocator until
+a victim answer packet arrives.
+
+===== ================== ==============================================
+Kind  Name               Meaning
+===== ================== ==============================================
+0x01  crc                a record with its start bit set failed its CRC
+0x02  truncated          a victim page ended before beat 511
+0x03  order              a victim page of another segment, or not after
+                         the previous one
+0x04  framing            a page's slot table disagrees with its records
+0x05  axi                an AXI4 error response in a window exchange
+0x08  low water          the grant FIFO fell below NUM_HEADS entries
+0x09  exhausted          a head needs a segment and no grant is held
+0x0A  grant overflow     a grant arrived with the FIFO full (discarded)
+0x10  readback           answer to a register read, value in [127:64]
+===== ================== ==============================================
+
+For kinds 0x01 to 0x04 the segment and page fields name the victim page.
+
+3 Registers
+===========
+
+Registers are 64 bits, written by register-write packets and read by
+register-read packets, whose answer is a readback notice. Reads of an
+unlisted register return zero. All reset to zero.
+
+====== ============ === ====================================================
+Addr   Name         Acc Fields
+====== ============ === ====================================================
+0x00   CONTROL      RW  gc_enable [0]; rebuild [1] (write 1 starts a heap
+                        rebuild, reads 0)
+0x01   IDLE_SEAL    RW  idle cycles before an open page is sealed [19:0],
+                        0 disables
+0x02   TICK         RW  clk_core cycles per timestamp tick [23:0], 0 stops
+0x03   MAP_BASE     RW  byte address of the full validity map [39:14]
+0x04   SEQUENCE     RW  sequence number of the next put [31:0]
+0x05   REBUILD      RW  timestamp ticks between automatic rebuilds [15:0],
+                        0 disables
+0x06   TIME         RW  timestamp [15:0]; it skips 0, and writing 0 gives 1
+0x10   STATUS       RO  grants held [3:0], heap entries [15:8], victim
+                        busy [16], victim segment [44:32]
+0x11   COUNTERS     RO  unknown [15:0], malformed [31:16], grant overflow
+                        [47:32], each saturating
+0x12   VICTIM       RO  pages processed [14:0], victim errors [31:16]
+====== ============ === ====================================================
+
+4 Operation
+===========
+
+4.1 Put path
+------------
+
+A put record goes to head ``hint mod NUM_HEADS``. The head places the
+record at its current position, which gives the location (section 2.1),
+and assigns the next slot. One index update (old location 0xFFFFFFFF) is
+queued when the record's last beat enters the head. Host updates leave in
+the order in which their puts were accepted, across all heads. A put of
+length 0 is a record with an empty value.
+
+The key of every accepted first beat of a put record is in the hazard
+table within three cycles of the ``put_`` transfer, whether or not its
+head can take the record. ``put_tready`` is low while fewer than three of
+the 32 entries are free. An entry is released in the cycle that its
+update completes on ``idx_``.
+
+Heads draw segments from the grant FIFO (8 entries) when they start and
+whenever a record does not fit in the rest of a segment. A low-water
+notice is sent when the FIFO falls below NUM_HEADS grants, and not again
+until it has held NUM_HEADS. From that notice until the FIFO holds
+NUM_HEADS grants again, the host sends only control packets. If a head
+needs a segment and the FIFO is empty, an exhausted notice is sent and
+the head waits, which stalls ``put_`` once a record for that head is
+reached.
+
+4.2 Live count and seal time
+----------------------------
+
+The segment table holds, for each segment, the live count in 64-byte
+units (23 bits) and the seal time (16 bits, 0 when not sealed). A record
+adds ``ceil(footprint / 64)`` units to its segment when its update is
+queued, and a release packet subtracts its units, saturating at zero. A
+head opening a segment sets its entry to zero. A head leaving a segment
+stamps it with the timestamp. A segment-load packet writes an entry, so
+that the host can restore the table after a reset.
+
+4.3 Victim selection
+--------------------
+
+A rebuild clears the heap, then reads all 8,192 entries and pushes the
+score of every sealed segment that is neither the victim in progress nor
+the one already chosen to follow it. The score is
+
+    ``score = benefit(u) * min(age, 127)``
+
+where ``u`` is bits [21:14] of the live count (255 when bit 22 is set),
+``benefit(i) = min(255, floor(256 * (256 - i) / (256 + i)))``, and the
+age is ``(timestamp - seal time) mod 65536`` in ticks. Score 0 is not
+pushed.
+
+The heap is a binary max-heap of 255 nodes ordered by score. A push
+descends from the root, and at each node an item with a higher score
+than the node's takes its place and carries the node's entry on. While
+the heap is not full, the carried entry goes to the left child if the
+left subtree has an empty node, else to the right, and fills the first
+empty node that it reaches. When the heap is full, it goes to the child
+with the lower score (left when equal), and at the last level the lower
+of the carried entry and the leaf is dropped (the carried one when
+equal). A pop takes the root, and each level then fills its empty node
+from the child with the higher score (left when equal).
+
+When gc_enable is set, the heap is not empty and no victim is in
+progress, the highest entry is popped. It becomes the victim if its
+segment is still sealed with a seal time no later than the rebuild's
+start, and is discarded otherwise. The engine then sends the victim
+message.
+
+4.4 Relocation
+--------------
+
+The sequencers send the victim's pages on ``vic_``, in increasing page
+order, 512 beats a page. Pages that hold no part of a live record may be
+left out. The victim-end packet gives the number of pages sent, and the
+engine finishes when it has taken that many.
+
+The first page of each half-segment (pages 0 to 8191, 8192 to 16383)
+waits while the engine reads that half's 512 lines of the validity map
+(8 KiB at ``MAP_BASE + ((segment * 2 + half) * 16 KiB)``). A record is
+live when its first granule's bit is set (granule = byte offset in the
+half / 1024, which is bit ``granule mod 256`` of line ``granule / 256``),
+its key matches no hazard entry when its header is parsed,
+its trailer's dead bit is clear, and its CRC is correct. Live records go to head
+``hint mod NUM_HEADS`` with their header unchanged, and each sends an
+update with its victim location as old location. A record whose bit is
+set and whose CRC fails is cancelled in its new page (slot marked dead,
+no update, no units), and a crc notice follows. A record whose dead bit is
+set is dropped without a notice. Skip (below) after a crc notice drops
+that record only.
+
+A victim error (crc, truncated, order, framing, axi) stops ``vic_`` until
+a victim-answer packet. Skip (abort 0) goes on with the next record
+after a crc error, and with the next page after any other error. Abort (abort 1) ends the victim without a victim-done message,
+and the segment stays sealed.
+
+When a half is finished, which is at the first record of the next half
+or after the last page, the engine seals every open page that holds a
+record, waits until those pages have left on ``page_`` and every update
+queued before has left on ``idx_``, and then writes the half's 512 lines
+as zeros. After the last half it sends victim done, and the segment's
+entry becomes zero.
+
+4.5 Index ordering
+------------------
+
+The host's index applies a host put's update unconditionally and a
+relocation's update only while the key's location equals its old
+location. With that rule a newer put always wins:
+
+- Two puts of one key: updates leave in acceptance order (section 4.1).
+- A put and a relocation of one key, put first: the relocated record
+  matches the hazard entry and is dropped, or its update is rejected.
+- A relocation first: the put's update follows and wins.
+- A release of a location in the loaded window: the window bit may stay
+  set, which costs one relocation that the index rejects.
+- A segment is reused only after its victim done, so an update naming a
+  location's old use always leaves before one naming its new use.
+
+Order between a host update and a relocation update queued in the same
+cycle is host first. Order between updates and notices is free, except
+that victim done follows every update of its victim's records.
+
+4.6 Streams under back-pressure
+-------------------------------
+
+``idx_tready`` low fills the update queue, then stalls the heads at the
+last beat of their next record, then ``put_`` and ``vic_``.
+``page_tready`` low stops page egress, then the heads as frames run out.
+``vic_tready`` is low while a window loads, while the record's head is
+busy, or while a victim error waits for its answer.
+
+4.7 Throughput
+--------------
+
+A page takes 512 cycles on ``page_``, and the next page's first beat
+follows the last beat of the previous one without a gap when a sealed
+page is ready. With host puts at line rate across all heads and
+relocation at full rate, page egress never waits for a page, so the
+mean spacing of first beats is 512 cycles.
+
+4.8 AXI4 use
+------------
+
+A window load reads 512 lines of 32 bytes as 32 INCR bursts of 16 beats
+(``arlen`` 15, ``arsize`` 5, ``arburst`` 1, ``arid`` 0), at most two
+outstanding. A write-back writes the same 32 bursts with ``wdata`` zero
+and ``wstrb`` all ones (``awid`` 0). ``axi_rready`` may be low while
+the clock-crossing queue is full, and ``axi_bready`` is high outside
+reset. A response other than OKAY, an ID other than 0,
+or ``rlast`` on a beat other than the sixteenth stops the victim with an
+axi notice.
+
+5 Resets
+========
+
+5.1 Core reset
+--------------
+
+``core_rst_n`` low for at least 16 clk_core cycles and 16 clk_fab cycles
+resets the core. ``put_tready``, ``vic_tready``, ``idx_tvalid`` and
+``page_tvalid`` fall in the cycle that ``core_rst_n`` falls, without a
+clock edge, so no transfer completes in reset. Every queue is emptied,
+open and sealed frames are discarded, the hazard table, heap and grant
+FIFO are emptied and the registers return to zero. Updates already sent
+for pages that did not leave on ``page_`` are void. After release, the
+segment table is cleared (2,048 cycles), during which ``put_tready`` stays
+low, and ``idx_`` and ``vic_`` are ready for transfers from the first
+cycle.
+
+A core reset alone also resets the clk_fab side's queues: write bursts
+already issued complete with ``axi_wstrb`` zero, and read data already
+requested is taken and discarded.
+
+5.2 AXI4 reset
+--------------
+
+``fab_rst_n`` low for at least 16 clk_fab cycles and 16 clk_core cycles
+resets the clk_fab side. ``axi_awvalid``, ``axi_wvalid`` and
+``axi_arvalid`` fall in the cycle that it falls. A window exchange in
+progress is abandoned and restarted from its first line after the reset.
+The streams on clk_core go on.
+
+5.3 Both resets
+---------------
+
+Both resets together act as both sections above. The order of their
+release is free.
