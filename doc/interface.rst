@@ -256,8 +256,9 @@ queued when the record's last beat enters the head. Host updates leave in
 the order in which their puts were accepted, across all heads. A put of
 length 0 is a record with an empty value.
 
-The key of every accepted first beat of a put record is in the hazard
-table within three cycles of the ``put_`` transfer, whether or not its
+The key of every accepted first beat of a put record is written into the
+hazard table in cycle 3, counting the cycle of its ``put_`` transfer as
+cycle 1, and a relocator match in that cycle sees it, whether or not its
 head can take the record. ``put_tready`` is low while fewer than three of
 the 32 entries are free. An entry is released in the cycle that its
 update completes on ``idx_``.
@@ -326,8 +327,8 @@ waits while the engine reads that half's 512 lines of the validity map
 (8 KiB at ``MAP_BASE + ((segment * 2 + half) * 16 KiB)``). A record is
 live when its first granule's bit is set (granule = byte offset in the
 half / 1024, which is bit ``granule mod 256`` of line ``granule / 256``),
-its key matches no hazard entry when its header is parsed,
-its trailer's dead bit is clear, and its CRC is correct. Live records go to head
+its key matches no hazard entry when its header is parsed, its trailer's
+dead bit is clear, and its CRC is correct. Live records go to head
 ``hint mod NUM_HEADS`` with their header unchanged, and each sends an
 update with its victim location as old location. A record whose bit is
 set and whose CRC fails is cancelled in its new page (slot marked dead,
@@ -337,15 +338,19 @@ that record only.
 
 A victim error (crc, truncated, order, framing, axi) stops ``vic_`` until
 a victim-answer packet. Skip (abort 0) goes on with the next record
-after a crc error, and with the next page after any other error. Abort (abort 1) ends the victim without a victim-done message,
-and the segment stays sealed.
+after a crc error, and with the next page after any other error. Abort
+(abort 1) ends the victim without a victim-done message, and the segment
+stays sealed.
 
 When a half is finished, which is at the first record of the next half
-or after the last page, the engine seals every open page that holds a
-record, waits until those pages have left on ``page_`` and every update
-queued before has left on ``idx_``, and then writes the half's 512 lines
-as zeros. After the last half it sends victim done, and the segment's
-entry becomes zero.
+or after the last page, the engine first waits until every put whose key
+was in the hazard table at that point has sent its update. A record that
+was dropped on a hazard match is then indexed anew. The engine then seals
+every open page that holds a record, waits until those pages, and every
+page sealed before, have left on ``page_`` and every update queued before
+has left on ``idx_``, and only then writes the half's 512 lines as zeros.
+After the last half it sends victim done, and the segment's entry becomes
+zero.
 
 4.5 Index ordering
 ------------------
@@ -365,7 +370,10 @@ location. With that rule a newer put always wins:
 
 Order between a host update and a relocation update queued in the same
 cycle is host first. Order between updates and notices is free, except
-that victim done follows every update of its victim's records.
+that a victim message follows every update queued before it, and victim
+done follows every update of its victim's records. The host command path
+applies every update received before a victim message, and sets its bit
+in the validity map, before the victim's first page is sent on ``vic_``.
 
 4.6 Streams under back-pressure
 -------------------------------
@@ -409,7 +417,9 @@ resets the core. ``put_tready``, ``vic_tready``, ``idx_tvalid`` and
 clock edge, so no transfer completes in reset. Every queue is emptied,
 open and sealed frames are discarded, the hazard table, heap and grant
 FIFO are emptied and the registers return to zero. Updates already sent
-for pages that did not leave on ``page_`` are void. After release, the
+for pages that did not leave on ``page_`` are void. The host command
+path therefore releases a location, and clears its bit, only after the
+page of the update that replaced it has left on ``page_``. After release, the
 segment table is cleared (2,048 cycles), during which ``put_tready`` stays
 low, and ``idx_`` and ``vic_`` are ready for transfers from the first
 cycle.
