@@ -308,11 +308,18 @@ of the carried entry and the leaf is dropped (the carried one when
 equal). A pop takes the root, and each level then fills its empty node
 from the child with the higher score (left when equal).
 
-When gc_enable is set, the heap is not empty and no victim is in
-progress, the highest entry is popped. It becomes the victim if its
-segment is still sealed with a seal time no later than the rebuild's
-start, and is discarded otherwise. The engine then sends the victim
-message.
+When gc_enable is set, the heap is not empty, no rebuild is pending or
+running and no chosen victim waits for the relocator, the highest entry
+is popped, also while a victim is in progress. Its segment's entry is
+read, and it becomes the chosen victim if the segment is still sealed
+and ``(timestamp - seal time) mod 65536 >= (timestamp - rebuild start)
+mod 65536``, and is discarded otherwise. A rebuild waits until a popped
+entry's check has finished. The rebuild start is the timestamp when the
+rebuild begins, zero after a core reset. An automatic rebuild begins when
+REBUILD is not zero and ``(timestamp - rebuild start) mod 65536 >=
+REBUILD``. A score uses the timestamp at the time its entry is read in
+the scan. The engine sends the victim message when the relocator takes
+the chosen victim.
 
 4.4 Relocation
 --------------
