@@ -1,0 +1,137 @@
+# ----------------------------------------------------------------
+# Makefile  Otaru-VLS build stages
+# ----------------------------------------------------------------
+
+TOP       ?= otaru
+NUM_HEADS ?= 4
+THREADS   ?= 8
+BUILD     ?= build
+OUT       := $(BUILD)/$(TOP)
+
+# ================================================================
+# Kit
+# ================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VTS          := L R
+CELL_GROUPS  := AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz \
+                OA_%VT_SS_nldm_211120.lib.gz SIMPLE_%VT_SS_nldm_211120.lib.gz \
+                SEQ_%VT_SS_nldm_220123.lib
+MACROS       := fakeram7_256x256 fakeram_256x64 fakeram7_2048x39 fakeram_32x46 fakeram7_64x28
+
+SLOW_CELL_LIBS  := $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_GROUPS))))
+MACRO_LIBS      := $(MACROS:%=$(LIB_DIR)/%.lib)
+TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS       := $(VTS:%=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_%_1x_220121a.lef)
+MACRO_LEFS      := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+TAP_CELL        := TAPCELL_ASAP7_75t_R
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+
+# No scan twin for DFFHQx4, no falling-edge flops, and scan flops come in by
+# the swap after the floorplan
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICGx*DC*
+
+# ================================================================
+# Design
+# ================================================================
+
+RTL_FILES   := rtl/otaru_pkg.sv $(filter-out rtl/otaru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC    := constraints/otaru_func.sdc
+SHIFT_SDC   := constraints/otaru_shift.sdc
+LIMITS_FILE := signoff/otaru.limits.toml
+SIGNOFF_DIR := /opt/signoff
+FLOW_DIR    := flow
+
+export TOP NUM_HEADS THREADS PLATFORM_DIR SLOW_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS \
+       MACRO_LEFS TAP_CELL CLOCK_GATE_CELL DONT_USE RTL_FILES FUNC_SDC LIMITS_FILE \
+       SIGNOFF_DIR FLOW_DIR
+
+SYNTH_DIR     := $(OUT)/synth
+FLOORPLAN_DIR := $(OUT)/floorplan
+PLACE_DIR     := $(OUT)/place
+NETLIST       := $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: all synth floorplan place check-floorplan versions FORCE
+all: place
+
+include tools/tools.mk
+-include protocol/protocol.mk
+-include tb/bench.mk
+
+# ================================================================
+# Input hashes
+# ================================================================
+
+# A stage's hash file is rewritten only when the content of its inputs or
+# settings changes, so make redoes a stage on content and not on dates.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+LAYOUT_SETTINGS = $(THREADS) $(TAP_CELL) $(DONT_USE) $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+
+$(BUILD):
+	mkdir -p $@
+
+# ================================================================
+# Synthesis
+# ================================================================
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE | $(BUILD)
+	$(call hash_inputs,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(NUM_HEADS) $(CLOCK_GATE_CELL) $(LAYOUT_SETTINGS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	SYNTH_DIR=$(SYNTH_DIR) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+
+# ================================================================
+# Floorplan, scan swap, pins and power grid
+# ================================================================
+
+floorplan: $(FLOORPLAN_DIR)/power_grid.odb
+
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup.tcl floorplan.tcl scan_swap.tcl pins.tcl power_grid.tcl ir_early.tcl)
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call hash_inputs,$(NETLIST) $(FUNC_SDC) $(LIMITS_FILE) $(FLOORPLAN_SCRIPTS),$(LAYOUT_SETTINGS))
+
+$(FLOORPLAN_DIR)/power_grid.odb: $(FLOORPLAN_DIR)/inputs.sha256
+	STAGE_DIR=$(@D) STAGE_IN=$(NETLIST) $(PNR) $(FLOW_DIR)/floorplan.tcl > $(@D)/floorplan.log 2>&1
+	STAGE_DIR=$(@D) STAGE_IN=$(@D)/floorplan.odb $(PNR) $(FLOW_DIR)/scan_swap.tcl > $(@D)/scan.log 2>&1
+	STAGE_DIR=$(@D) STAGE_IN=$(@D)/scan.odb $(PNR) $(FLOW_DIR)/pins.tcl > $(@D)/pins.log 2>&1
+	STAGE_DIR=$(@D) STAGE_IN=$(@D)/pins.odb $(PNR) $(FLOW_DIR)/power_grid.tcl > $(@D)/power_grid.log 2>&1
+	STAGE_DIR=$(@D) STAGE_IN=$@ BUMP_FILE=$(@D)/bumps.csv $(PNR) $(FLOW_DIR)/ir_early.tcl > $(@D)/ir_early.log 2>&1 \
+	  || (grep "^ir:" $(@D)/ir_early.log; exit 1)
+	@grep -h "^floorplan:\|^scan:\|^ir:" $(@D)/*.log
+
+# ================================================================
+# Placement
+# ================================================================
+
+place: $(PLACE_DIR)/place.odb
+
+PLACE_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup.tcl place.tcl scan_stitch.tcl)
+
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/power_grid.odb FORCE
+	$(call hash_inputs,$(FLOORPLAN_DIR)/power_grid.odb $(FUNC_SDC) $(PLACE_SCRIPTS),$(LAYOUT_SETTINGS))
+
+$(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
+	STAGE_DIR=$(@D) STAGE_IN=$(FLOORPLAN_DIR)/power_grid.odb $(PNR) $(FLOW_DIR)/place.tcl > $(@D)/place.log 2>&1 \
+	  || (tail -20 $(@D)/place.log; exit 1)
+	@grep -h "^scan:" $(@D)/place.log; cat $(@D)/slack.rpt
+
+# ================================================================
+# Checks
+# ================================================================
+
+check-floorplan: $(PLACE_DIR)/place.odb
+	STAGE_DIR=$(PLACE_DIR) STAGE_IN=$< $(PNR) $(FLOW_DIR)/check_floorplan.tcl
+
+versions:
+	@$(TOOL_VERSIONS)

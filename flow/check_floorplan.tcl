@@ -1,0 +1,412 @@
+# ----------------------------------------------------------------
+# check_floorplan.tcl  Floorplan and scan rules of the placed design
+# ----------------------------------------------------------------
+
+read_db $env(STAGE_IN)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+set failures 0
+
+proc fail {text} {
+  puts "check: FAIL $text"
+  incr ::failures
+}
+
+proc microns {value} {
+  expr {$value / double($::dbu)}
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# ================================================================
+# Utilization
+# ================================================================
+
+set used 0.0
+foreach inst [concat $macros $cells] {
+  set box [$inst getBBox]
+  set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+}
+set utilization [expr {$used / (double([$core dx]) * [$core dy])}]
+puts [format "check: utilization %.1f%%" [expr {100 * $utilization}]]
+if {$utilization < 0.55 || $utilization > 0.75} {
+  fail [format "utilization %.1f%% outside 55 to 75%%" [expr {100 * $utilization}]]
+}
+
+foreach inst $cells {
+  if {![$inst isPlaced]} {
+    fail "[$inst getName] is not placed"
+    break
+  }
+}
+
+# ================================================================
+# Keep-outs
+# ================================================================
+
+# Boxes as {x1 y1 x2 y2}, from a database box or rectangle
+proc bounds {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc overlaps {a b {grow 0}} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 - $grow < $bx2 && $bx1 < $ax2 + $grow && $ay1 - $grow < $by2 && $by1 < $ay2 + $grow}
+}
+
+# No cell within 1 um of a macro. A channel holds buffers and the logic of the
+# unit whose macros line it, and nothing else.
+set halo [expr {round(1.0 * $dbu) - 1}]
+proc unit_of {name} {
+  lindex [split $name ./] 0
+}
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set owners {}
+  foreach macro $macros {
+    if {[overlaps [bounds [$macro getBBox]] [bounds $box] 1]} {
+      lappend owners [unit_of [$macro getName]]
+    }
+  }
+  lappend soft [list [bounds $box] [lsort -unique $owners]]
+}
+if {[llength $soft] < 7} {
+  fail "[llength $soft] soft blockages, 7 channels wanted"
+}
+
+set near 0
+set inside 0
+foreach inst $cells {
+  set box [bounds [$inst getBBox]]
+  foreach macro $macros {
+    if {[overlaps [bounds [$macro getBBox]] $box $halo]} {
+      incr near
+      if {$near <= 3} {
+        fail "[$inst getName] lies within 1 um of [$macro getName]"
+      }
+    }
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|INV|TAP|TIE)} $master]} continue
+  foreach entry $soft {
+    lassign $entry channel owners
+    if {[overlaps $channel $box] && [unit_of [$inst getName]] ni $owners} {
+      incr inside
+      if {$inside <= 3} {
+        fail "$master [$inst getName] lies in a channel"
+      }
+    }
+  }
+}
+puts "check: $near cells inside macro halos, $inside foreign logic cells in channels"
+
+# ================================================================
+# Macro orientation
+# ================================================================
+
+# Pins face open space: a strip 5 um deep in front of a macro's pins meets no
+# other macro and stays in the core
+proc pin_face {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    foreach shape [$iterm getGeometries] {
+      set box [lindex $shape end]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  set box [$inst getBBox]
+  set dx [expr {$sum_x / $count - ([$box xMin] + [$box xMax]) / 2.0}]
+  set dy [expr {$sum_y / $count - ([$box yMin] + [$box yMax]) / 2.0}]
+  if {abs($dx) > abs($dy)} {
+    return [expr {$dx < 0 ? "west" : "east"}]
+  }
+  return [expr {$dy < 0 ? "south" : "north"}]
+}
+
+set depth [expr {5 * $dbu}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set side [pin_face $macro]
+  switch $side {
+    west  { set front [list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]] }
+    east  { set front [list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]] }
+    south { set front [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]] }
+    north { set front [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]] }
+  }
+  if {[lindex $front 0] < [$core xMin] || [lindex $front 2] > [$core xMax] ||
+      [lindex $front 1] < [$core yMin] || [lindex $front 3] > [$core yMax]} {
+    fail "[$macro getName] faces its pins $side onto the core edge"
+  }
+  foreach other $macros {
+    if {$other ne $macro && [overlaps [bounds [$other getBBox]] $front]} {
+      fail "[$macro getName] faces its pins $side onto [$other getName]"
+    }
+  }
+}
+
+# Frame channels at least 13 um wide
+set frames [lsort -integer -index 0 [lmap macro $macros {
+  expr {[[$macro getMaster] getName] eq "fakeram7_256x256" ? [list [[$macro getBBox] xMin] $macro] : [continue]}}]]
+foreach {left right} $frames {
+  set gap [microns [expr {[[[lindex $right 1] getBBox] xMin] - [[[lindex $left 1] getBBox] xMax]}]]
+  if {$gap < 13.0} {
+    fail [format "frame channel of %.2f um at %s" $gap [[lindex $left 1] getName]]
+  }
+}
+puts "check: [llength $macros] macros, [expr {[llength $frames] / 2}] frame pairs"
+
+# ================================================================
+# Pins
+# ================================================================
+
+set north {}
+set south {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq ""} {
+    fail "port $name has no pin"
+    continue
+  }
+  set shape [lindex [$pin getBoxes] 0]
+  if {[llength $shape] == 2} {
+    lassign $shape layer box
+  } else {
+    lassign [list [$shape getTechLayer] $shape] layer box
+  }
+  set layer [$layer getName]
+  if {$layer ni {M5 M7}} {
+    fail "port $name on $layer"
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMax] >= [$die yMax]} {
+    lappend north [list $x $name]
+  } elseif {[$box yMin] <= [$die yMin]} {
+    lappend south [list $x $name]
+  } else {
+    fail "port $name is on neither the north nor the south edge"
+  }
+}
+
+set order {put_ idx_ page_ vic_ axi_}
+set rank -1
+foreach entry [lsort -integer -index 0 $north] {
+  set name [lindex $entry 1]
+  set prefix [lsearch -inline -glob [lmap p $order {expr {[string match $p* $name] ? $p : ""}}] ?*]
+  set position [lsearch $order $prefix]
+  if {$position < 0} {
+    fail "port $name does not belong on the north edge"
+  } elseif {$position < $rank} {
+    fail "port $name is out of the interface order on the north edge"
+    break
+  } else {
+    set rank $position
+  }
+}
+foreach entry $south {
+  set name [lindex $entry 1]
+  if {![regexp {^(clk_core|clk_fab|core_rst_n|fab_rst_n|scan_en|scan_mode|scan_in\[|scan_out\[)} $name]} {
+    fail "port $name does not belong on the south edge"
+  }
+}
+puts "check: [llength $north] ports north, [llength $south] south"
+
+# ================================================================
+# Scan chains
+# ================================================================
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set iterm [driver $net]
+    if {$iterm eq ""} {
+      return ""
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[lindex [lmap term [$inst getITerms] {
+        expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+    }
+  }
+}
+
+# Whether a net reaches a port through buffers and inverters
+proc reaches_port {net port} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend nets [$term getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The scan flop whose SI a net reaches, through repair buffers and inverters
+proc scan_load {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        foreach term [$inst getITerms] {
+          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend nets [$term getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Each scan_in reaches a chain of scan flops through their SI pins, and the
+# chain's last flop drives scan_out
+set chained {}
+set lengths {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set clock ""
+  set last ""
+  while {$net ne "NULL"} {
+    set next [scan_load $net]
+    if {$next eq ""} break
+    if {[dict exists $chained [$next getName]]} {
+      fail "chain $chain loops at [$next getName]"
+      break
+    }
+    dict set chained [$next getName] $chain
+    set domain [clock_port [[$next findITerm CLK] getNet]]
+    if {$clock eq ""} {
+      set clock $domain
+    } elseif {$domain ne $clock} {
+      fail "chain $chain crosses from $clock to $domain at [$next getName]"
+    }
+    incr length
+    set last $next
+    set net [[$next findITerm QN] getNet]
+  }
+  if {$length == 0} {
+    fail "scan_in\[$chain\] reaches no scan flop"
+    continue
+  }
+  if {[string match *stage1* [$last getName]]} {
+    fail "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  set reaches [reaches_port $net "scan_out\[$chain\]"]
+  if {!$reaches} {
+    fail "chain $chain does not reach scan_out\[$chain\]"
+  }
+  dict lappend lengths $clock $length
+}
+
+set scan_flops 0
+set unchained 0
+foreach inst $cells {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    if {![dict exists $chained [$inst getName]] && [incr unchained] <= 3} {
+      fail "scan flop [$inst getName] is on no chain"
+    }
+  }
+}
+if {$unchained} {
+  fail "$unchained scan flops on no chain"
+}
+dict for {clock list} $lengths {
+  set spread [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]
+  puts "check: [llength $list] chains on $clock, [tcl::mathfunc::min {*}$list] to [tcl::mathfunc::max {*}$list] flops"
+  if {$spread > 2} {
+    fail "chains on $clock differ by $spread flops"
+  }
+}
+puts "check: $scan_flops scan flops, [dict size $chained] on chains"
+
+# ================================================================
+# Routing layers
+# ================================================================
+
+# M8 and M9 carry supply only, and the flow routes signals on M2 to M7
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getName] in {M8 M9}} {
+      fail "signal [$net getName] is routed on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+set settings [read [set channel [open $env(FLOW_DIR)/place.tcl]]]
+close $channel
+if {![regexp {set_routing_layers\s+-signal\s+M(\d)-M(\d)\s+-clock\s+M(\d)-M(\d)} $settings -> low high clock_low clock_high]} {
+  fail "no set_routing_layers with signal and clock ranges in place.tcl"
+} elseif {$high > 7 || $clock_high > 7} {
+  fail "signals reach M$high and clocks M$clock_high, over M7"
+}
+
+# ================================================================
+# Verdict
+# ================================================================
+
+if {$failures} {
+  puts "check: $failures failures"
+  exit 1
+}
+puts "check: PASS"

@@ -1,0 +1,257 @@
+# ----------------------------------------------------------------
+# floorplan.tcl  Die, rows, macro bands, halos and taps
+# ----------------------------------------------------------------
+
+source $env(FLOW_DIR)/setup.tcl
+
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_verilog $env(STAGE_IN)
+link_design $env(TOP)
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ================================================================
+# Die size
+# ================================================================
+
+# Sized from the synthesized cell area and the macros at 63% utilization
+set utilization 0.63
+set aspect      1.7
+set row_height  0.27
+set site_width  0.054
+set margin      2.16
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_width  [expr {sqrt($core_area * $aspect)}]
+set core_height [expr {$core_area / $core_width}]
+
+# The frame row sets the least width (ten 256x256 macros and five 13 um
+# channels, on the 48 nm grid), and the bands from south to north the least
+# height
+set frame_row      [expr {10 * 33.264 + 5 * 13.008}]
+set table_band     54.77
+set frame_band     84.00
+set head_band      65.00
+set interface_band 30.00
+if {$core_width < $frame_row} {
+  set core_width  $frame_row
+  set core_height [expr {$core_area / $core_width}]
+}
+set core_height [expr {max($core_height, $table_band + $frame_band + $head_band + $interface_band)}]
+
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core_left   $margin
+set core_bottom $margin
+set core_right  [expr {$margin + $core_width}]
+set core_top    [expr {$margin + $core_height}]
+
+# ================================================================
+# Macro orientation
+# ================================================================
+
+# The side that a macro's signal pins face in R0, from their centroid
+proc pin_side {master} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    foreach mpin [$mterm getMPins] {
+      set box [$mpin getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  set dx [expr {$sum_x / $count - [$master getWidth] / 2.0}]
+  set dy [expr {$sum_y / $count - [$master getHeight] / 2.0}]
+  if {abs($dx) > abs($dy)} {
+    return [expr {$dx < 0 ? "west" : "east"}]
+  }
+  return [expr {$dy < 0 ? "south" : "north"}]
+}
+
+# Where each orientation moves a side of the R0 view
+set turned {
+  R0   {west west   east east   south south north north}
+  MY   {west east   east west   south south north north}
+  MX   {west west   east east   south north north south}
+  R180 {west east   east west   south north north south}
+  R90  {west south  east north  south east  north west}
+  R270 {west north  east south  south west  north east}
+}
+
+# An orientation that puts the pins on the side wanted, upright or turned
+proc orient_toward {master side rotated} {
+  set from [pin_side $master]
+  set choices [expr {$rotated ? {R90 R270} : {R0 MY MX R180}}]
+  foreach orient $choices {
+    if {[dict get $::turned $orient $from] eq $side} {
+      return $orient
+    }
+  }
+  error "no orientation of [$master getName] puts its pins $side"
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {
+    string compare -nocase [$a getName] [$b getName]}}} $found]
+}
+
+# Macro corners sit on the 48 nm grid of the M4 and M5 tracks
+proc snap_up {value} {
+  expr {ceil($value / 0.048 - 1e-6) * 0.048}
+}
+
+proc snap_down {value} {
+  expr {floor($value / 0.048 + 1e-6) * 0.048}
+}
+
+proc place_at {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Width and height, rounded up to the grid
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set width  [snap_up [expr {[$master getWidth]  / double($::dbu)}]]
+  set height [snap_up [expr {[$master getHeight] / double($::dbu)}]]
+  return [list $width $height]
+}
+
+# ================================================================
+# Table band
+# ================================================================
+
+# Segment table: two rows of two turned macros, pins facing the channel
+set table_channel 14.064
+set segments [macros_of fakeram7_2048x39]
+set lower_orient [orient_toward [[lindex $segments 0] getMaster] north 1]
+set upper_orient [orient_toward [[lindex $segments 0] getMaster] south 1]
+lassign [macro_size [lindex $segments 0]] segment_width segment_height
+foreach inst $segments index {0 1 2 3} {
+  set x [expr {$core_left + ($index % 2) * $segment_height}]
+  if {$index < 2} {
+    place_at $inst $x $core_bottom $lower_orient
+  } else {
+    place_at $inst $x [expr {$core_bottom + $segment_width + $table_channel}] $upper_orient
+  }
+}
+set table_top [expr {$core_bottom + 2 * $segment_width + $table_channel}]
+
+# Heap levels 6 and 7 stacked on the east edge, pins facing the heap logic
+set heap_y $core_bottom
+foreach master_name {fakeram7_64x28 fakeram_32x46} {
+  foreach inst [macros_of $master_name] {
+    lassign [macro_size $inst] width height
+    place_at $inst [snap_down [expr {$core_right - $width}]] $heap_y [orient_toward [$inst getMaster] west 0]
+    set heap_y [snap_up [expr {$heap_y + $height + 1.0}]]
+  }
+}
+
+# ================================================================
+# Frame row
+# ================================================================
+
+# Five mirrored pairs across the core, each pair facing its own channel
+set frames [macros_of fakeram7_256x256]
+lassign [macro_size [lindex $frames 0]] frame_width frame_height
+set pair_count [expr {[llength $frames] / 2}]
+set frame_channel [snap_down [expr {($core_width - 2 * $pair_count * $frame_width) / $pair_count}]]
+if {$frame_channel < 13.0} {
+  error [format "frame channels of %.2f um, under 13 um" $frame_channel]
+}
+set west_orient [orient_toward [[lindex $frames 0] getMaster] east 0]
+set east_orient [orient_toward [[lindex $frames 0] getMaster] west 0]
+for {set pair 0} {$pair < $pair_count} {incr pair} {
+  set x [expr {$core_left + $pair * (2 * $frame_width + $frame_channel)}]
+  place_at [lindex $frames [expr {2 * $pair}]] $x $table_top $west_orient
+  set x [expr {$x + $frame_width + $frame_channel}]
+  place_at [lindex $frames [expr {2 * $pair + 1}]] $x $table_top $east_orient
+}
+set frame_top [expr {$table_top + $frame_height}]
+
+# ================================================================
+# Bitmap banks
+# ================================================================
+
+# Two turned rows of four on the east edge of the head band, under the AXI4
+# pins, with their pins facing one channel between the rows
+set bitmap_channel 14.064
+set banks [macros_of fakeram_256x64]
+lassign [macro_size [lindex $banks 0]] bank_width bank_height
+set lower_orient [orient_toward [[lindex $banks 0] getMaster] north 1]
+set upper_orient [orient_toward [[lindex $banks 0] getMaster] south 1]
+set bitmap_left [snap_down [expr {$core_right - 4 * $bank_height}]]
+foreach inst $banks index {0 1 2 3 4 5 6 7} {
+  set x [expr {$bitmap_left + ($index % 4) * $bank_height}]
+  if {$index < 4} {
+    place_at $inst $x $frame_top $lower_orient
+  } else {
+    place_at $inst $x [expr {$frame_top + $bank_width + $bitmap_channel}] $upper_orient
+  }
+}
+
+# ================================================================
+# Halos, channels and taps
+# ================================================================
+
+# Taps every 25 um, with rows cut 1 um clear of each macro
+set halo 1.0
+tapcell -distance 25 -tapcell_master $env(TAP_CELL) -endcap_master $env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Soft blockages keep logic out of the channels but let buffers in
+proc soft_blockage {x1 y1 x2 y2} {
+  set blockage [odb::dbBlockage_create $::block \
+    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] \
+    [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]]
+  $blockage setSoft
+}
+
+for {set pair 0} {$pair < $pair_count} {incr pair} {
+  set x [expr {$core_left + $pair * (2 * $frame_width + $frame_channel) + $frame_width}]
+  soft_blockage $x $table_top [expr {$x + $frame_channel}] $frame_top
+}
+soft_blockage $core_left [expr {$core_bottom + $segment_width}] \
+  [expr {$core_left + 2 * $segment_height}] [expr {$core_bottom + $segment_width + $table_channel}]
+soft_blockage $bitmap_left [expr {$frame_top + $bank_width}] \
+  $core_right [expr {$frame_top + $bank_width + $bitmap_channel}]
+
+write_stage floorplan
