@@ -136,7 +136,8 @@ is ``24 + 8 * ceil(length / 8)`` bytes, at most 4,120.
 Word         Bytes   Contents
 ============ ======= ===================================================
 0            0-7     key hash
-1            8-15    length [12:0], hint [17:16], sequence [63:32]
+1            8-15    length [12:0], hint [17:16], marker [24] = 1,
+                     sequence [63:32]
 2 .. n+1     n words value, zero past the length
 n+2          8 bytes CRC [31:0], dead [32], zero [63:33]
 ============ ======= ===================================================
@@ -168,7 +169,11 @@ Bits       Slot entry
 Slots are used in order from 0. A record may continue past beat 509 into
 the same head's next page of the same segment, where it fills the first
 words before any listed record. No record crosses the end of a segment.
-Words after the last record are zero. A page is sealed when:
+Words after the last record are zero, and the marker bit makes word 1
+of every record non-zero, so a zero word where a record would start ends
+the page's records. A record starts only where both header words fit
+in the page, so word 2039 is never a record's first word. A page is
+sealed when:
 
 - its records reach word 2040, or the next record cannot start in it;
 - 32 records start in it (31 in page 16383 of segment 8191);
@@ -331,7 +336,7 @@ engine finishes when it has taken that many.
 
 The first page of each half-segment (pages 0 to 8191, 8192 to 16383)
 waits while the engine reads that half's 512 lines of the validity map
-(8 KiB at ``MAP_BASE + ((segment * 2 + half) * 16 KiB)``). A record is
+(16 KiB at ``MAP_BASE + ((segment * 2 + half) * 16 KiB)``). A record is
 live when its first granule's bit is set (granule = byte offset in the
 half / 1024, which is bit ``granule mod 256`` of line ``granule / 256``),
 its key matches no hazard entry when its header is parsed, its trailer's
@@ -345,7 +350,10 @@ that record only.
 
 A victim error (crc, truncated, order, framing, axi) stops ``vic_`` until
 a victim-answer packet. Skip (abort 0) goes on with the next record
-after a crc error, and with the next page after any other error. Abort
+after a crc error, and with the next page after any other error. A
+record that starts in the missing part of a truncated page and continues
+into the next page cannot be found, so that page is parsed from word 0.
+Abort
 (abort 1) ends the victim without a victim-done message, and the segment
 stays sealed.
 

@@ -262,8 +262,9 @@ module log_head
 
   assign idle_expired = (idle_seal_cycles != '0) & (idle_count >= idle_seal_cycles);
 
+  // A record starts only where both header words fit, so word 2039 is padding
   assign seal_due = page_open
-                  & ((next_pos == 11'(DATA_WORDS))
+                  & ((next_pos >= 11'(DATA_WORDS - 1))
                    | slot_full
                    | (first_page & (next_pos >= 11'(FIRST_LIMIT)))
                    | flush_pending

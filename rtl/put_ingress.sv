@@ -413,7 +413,7 @@ module put_ingress
     out_data_next = '0;
     if (load_header) begin
       // Header in words 2 and 3, words 0 and 1 zero
-      out_data_next[255:128] = {sequence_now, 14'd0, head_hint, 3'd0, head_len, head_data[127:64]};
+      out_data_next[255:128] = {sequence_now, 7'd0, 1'b1, 6'd0, head_hint, 3'd0, head_len, head_data[127:64]};
     end else if (load_control) begin
       // Bits 159:128 are unused by every control packet, so they carry
       // the sequence of the next put to the SEQUENCE readback

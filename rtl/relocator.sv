@@ -1,0 +1,1247 @@
+// ----------------------------------------------------------------
+// relocator.sv  Victim page parser, liveness check, re-insertion
+// ----------------------------------------------------------------
+
+module relocator
+  import otaru_pkg::*;
+#(
+  parameter int NUM_HEADS = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  // Victim page stream
+  input  logic [255:0]         vic_tdata,
+  input  logic [26:0]          vic_tuser,
+  input  logic                 vic_tlast,
+  input  logic                 vic_tvalid,
+  output logic                 vic_tready,
+
+  // Relocated records to the heads
+  output logic                 rloc_valid,
+  output logic [2:0]           rloc_head,
+  input  logic [NUM_HEADS-1:0] rloc_ready,
+  output logic [255:0]         rloc_data,
+  output logic                 rloc_first,
+  output logic                 rloc_last,
+  output logic [LEN_W-1:0]     rloc_len,
+  output logic [1:0]           rloc_src_word,
+  output logic [KEY_W-1:0]     rloc_key,
+  output logic [LOC_W-1:0]     rloc_old,
+  output logic                 rloc_crc_ok,
+
+  // Hazard match and bitmap lookup
+  output logic                 hz_match_valid,
+  output logic [KEY_W-1:0]     hz_match_key,
+  input  logic                 hz_match_hit,
+  output logic                 bm_lookup_valid,
+  output logic [16:0]          bm_lookup_granule,
+  input  logic                 bm_lookup_bit,
+
+  // Window exchanges
+  output logic                 win_req,
+  output logic                 win_write,
+  output logic [39:0]          win_addr,
+  input  logic                 win_done,
+  input  logic                 win_error,
+  input  logic                 win_restart,
+  input  logic [39:0]          map_base,
+
+  // Victim hand-over, answers and ends
+  input  logic                 victim_valid,
+  output logic                 victim_ready,
+  input  logic [SEG_W-1:0]     victim_seg,
+  input  logic [SCORE_W-1:0]   victim_score,
+  output logic                 victim_done,
+  output logic                 victim_abort,
+  input  logic                 vans_valid,
+  input  logic                 vans_abort,
+  input  logic                 vend_valid,
+  input  logic [SEG_W-1:0]     vend_seg,
+  input  logic [14:0]          vend_pages,
+
+  // Drains
+  output logic                 frame_drain_req,
+  input  logic                 frame_drain_done,
+  output logic                 idx_drain_req,
+  input  logic                 idx_drain_done,
+
+  // Messages to the index stream
+  output logic                 rnot_valid,
+  input  logic                 rnot_ready,
+  output logic [1:0]           rnot_type,
+  output logic [127:0]         rnot_data,
+
+  // Status
+  output logic                 stat_victim_busy,
+  output logic [SEG_W-1:0]     stat_victim_seg,
+  output logic [14:0]          stat_victim_pages
+);
+
+  localparam int BEAT_DEPTH   = 4;
+  localparam int RECORD_LIMIT = 4;
+
+  // Parse modes
+  localparam logic [1:0] M_HEADER  = 2'd0;
+  localparam logic [1:0] M_RECORD  = 2'd1;
+  localparam logic [1:0] M_PAD     = 2'd2;
+
+  // Victim sequencer states
+  localparam logic [3:0] C_IDLE       = 4'd0;
+  localparam logic [3:0] C_ANNOUNCE   = 4'd1;
+  localparam logic [3:0] C_RUN        = 4'd2;
+  localparam logic [3:0] C_FRAME_ON   = 4'd3;
+  localparam logic [3:0] C_FRAME_OFF  = 4'd4;
+  localparam logic [3:0] C_INDEX_ON   = 4'd5;
+  localparam logic [3:0] C_INDEX_OFF  = 4'd6;
+  localparam logic [3:0] C_WINDOW_ON  = 4'd7;
+  localparam logic [3:0] C_WINDOW_OFF = 4'd8;
+  localparam logic [3:0] C_RETRY      = 4'd9;
+  localparam logic [3:0] C_AXI_ERROR  = 4'd10;
+  localparam logic [3:0] C_DONE       = 4'd11;
+
+  // Error sources
+  localparam logic [1:0] E_CRC   = 2'd0;
+  localparam logic [1:0] E_PARSE = 2'd1;
+  localparam logic [1:0] E_AXI   = 2'd2;
+
+  // ================================================================
+  // Declarations
+  // ================================================================
+
+  logic gated_clk;
+
+  // Sequencer
+  logic [3:0]         ctl_state;
+  logic [SEG_W-1:0]   victim_segment;
+  logic [SCORE_W-1:0] victim_points;
+  logic               vend_seen;
+  logic [14:0]        vend_count;
+  logic [14:0]        pages_done;
+  logic               window_valid;
+  logic               window_half;
+  logic [1:0]         half_taken;
+  logic [1:0]         half_finished;
+  logic               op_write;
+  logic               op_half;
+  logic               op_error;
+  logic [39:0]        window_address;
+  logic               done_pulse;
+  logic               abort_pulse;
+  logic               flush;
+  logic               active;
+  logic               idle;
+
+  // Errors and notices
+  logic               err_wait;
+  logic [1:0]         err_source;
+  logic               abort_pending;
+  logic               crc_freeze;
+  logic               crc_request;
+  logic [PAGE_W-1:0]  crc_page;
+  logic               pend_err;
+  logic [7:0]         pend_kind;
+  logic [PAGE_W-1:0]  pend_page;
+  logic               pend_discard;
+  logic               notice_valid;
+  logic [1:0]         notice_type;
+  logic [127:0]       notice_data;
+  logic               notice_free;
+  logic               load_crc_notice;
+  logic               load_parse_notice;
+  logic               load_axi_notice;
+  logic               answer;
+  logic               frozen;
+  logic               pipe_empty;
+  logic               vic_stop;
+
+  // Skid buffer
+  logic [255:0] skid_data [2];
+  logic [26:0]  skid_user [2];
+  logic         skid_last [2];
+  logic         skid_write_index;
+  logic         skid_read_index;
+  logic [1:0]   skid_count;
+  logic [1:0]   skid_count_next;
+  logic         skid_ready;
+  logic         vic_push;
+  logic [8:0]   in_beat;
+
+  // Parse stage
+  logic              p_valid;
+  logic [255:0]      p_data;
+  logic [8:0]        p_beat;
+  logic [PAGE_W-1:0] p_page;
+  logic [SEG_W-1:0]  p_seg;
+  logic              p_last;
+  logic              p_end;
+  logic              p_checked;
+  logic              p_take;
+  logic              p_done;
+  logic [1:0]        p_mode;
+  logic [1:0]        p_ptr;
+  logic [9:0]        rec_rem;
+  logic              rec_len_known;
+  logic              rec_phantom;
+  logic              rec_cancel;
+  logic              p_fill;
+  logic [9:0]        fill_tail;
+  logic              fill_unknown;
+  logic              page_open;
+  logic              drop_page;
+  logic              discard_page;
+  logic              have_page;
+  logic [PAGE_W-1:0] last_page;
+  logic [10:0]       start_pos [SLOTS_PER_PAGE];
+  logic [5:0]        start_count;
+  logic              slot_bad;
+  logic              late_valid;
+  logic [7:0]        late_kind;
+  logic [PAGE_W-1:0] late_page;
+  logic [10:0]       late_left;
+  logic [2:0]        rec_inflight;
+
+  // Output side
+  logic              q_valid;
+  logic              out_valid;
+  logic              out_hold;
+  logic              out_load;
+  logic              out_xfer;
+
+  // ================================================================
+  // Root clock gate
+  // ================================================================
+
+  logic gate_enable;
+
+  assign gate_enable = rst | (ctl_state != C_IDLE) | vic_tvalid | (skid_count != 2'd0) | p_valid
+                     | victim_valid | notice_valid | out_valid | done_pulse | abort_pulse;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // ================================================================
+  // Port registers and skid buffer
+  // ================================================================
+
+  assign vic_tready      = skid_ready & ~rst;
+  assign vic_push        = vic_tvalid & vic_tready;
+  assign skid_count_next = skid_count + {1'b0, vic_push} - {1'b0, p_take};
+
+  always_ff @(posedge gated_clk) begin
+    if (vic_push) begin
+      skid_data[skid_write_index] <= vic_tdata;
+      skid_user[skid_write_index] <= vic_tuser;
+      skid_last[skid_write_index] <= vic_tlast;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      skid_write_index <= 1'b0;
+      skid_read_index  <= 1'b0;
+      skid_count       <= 2'd0;
+      skid_ready       <= 1'b1;
+    end else begin
+      if (vic_push)
+        skid_write_index <= ~skid_write_index;
+      if (p_take)
+        skid_read_index <= ~skid_read_index;
+      skid_count <= skid_count_next;
+      skid_ready <= (skid_count_next != 2'd2) & ~vic_stop;
+    end
+  end
+
+  // ================================================================
+  // Parse stage registers
+  // ================================================================
+
+  logic skid_page_end;
+
+  assign skid_page_end = skid_last[skid_read_index] | (in_beat == 9'd511);
+  assign p_take        = (skid_count != 2'd0) & (~p_valid | p_done);
+
+  always_ff @(posedge gated_clk) begin
+    if (p_take) begin
+      p_data <= skid_data[skid_read_index];
+      p_page <= skid_user[skid_read_index][PAGE_W-1:0];
+      p_seg  <= skid_user[skid_read_index][PADDR_W-1:PAGE_W];
+      p_last <= skid_last[skid_read_index];
+      p_end  <= skid_page_end;
+      p_beat <= in_beat;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      p_valid <= 1'b0;
+      in_beat <= 9'd0;
+    end else begin
+      if (p_take)
+        p_valid <= 1'b1;
+      else if (p_done)
+        p_valid <= 1'b0;
+      if (p_take)
+        in_beat <= skid_page_end ? 9'd0 : in_beat + 9'd1;
+    end
+  end
+
+  // ================================================================
+  // Segment decode
+  // ================================================================
+
+  logic [63:0] p_word [4];
+  logic        slot_beat;
+  logic [1:0]  ptr;
+  logic [2:0]  avail;
+  logic        at_header;
+  logic [63:0] key_word;
+  logic        key_zero;
+  logic [63:0] len_word;
+  logic [12:0] len_raw;
+  logic        len_bad;
+  logic [12:0] len_value;
+  logic [9:0]  total_words;
+  logic        len_here;
+  logic        len_known_after;
+  logic [9:0]  rem_here;
+  logic        rec_ends;
+  logic [2:0]  seg_end;
+  logic [2:0]  data_end;
+  logic        has_last_data;
+  logic        beat_finished;
+  logic        cancel_now;
+
+  for (genvar word = 0; word < 4; word++) begin : g_word
+    assign p_word[word] = p_data[64*word +: 64];
+  end
+
+  assign slot_beat = (p_beat[8:1] == 8'hFF);
+  assign ptr       = p_fill ? 2'd0 : p_ptr;
+  assign avail     = 3'd4 - {1'b0, ptr};
+  assign at_header = (p_mode == M_HEADER) & ~p_fill;
+  assign key_word  = p_word[ptr];
+  assign key_zero  = (key_word == '0);
+
+  // Length word: next word of a new record, or word 0 after a split header
+  always_comb begin
+    if (p_fill)
+      len_word = '0;
+    else if (at_header)
+      len_word = p_word[ptr + 2'd1];
+    else
+      len_word = p_word[0];
+  end
+
+  assign len_raw         = len_word[12:0];
+  assign len_bad         = (len_raw > 13'd4096);
+  assign len_value       = len_bad ? 13'd0 : len_raw;
+  assign total_words     = 10'd3 + len_value[12:3] + {9'd0, |len_value[2:0]};
+  assign len_here        = at_header ? (ptr != 2'd3) : ~rec_len_known;
+  assign len_known_after = at_header ? (ptr != 2'd3) : 1'b1;
+
+  always_comb begin
+    if (at_header)
+      rem_here = total_words;
+    else if (rec_len_known)
+      rem_here = rec_rem;
+    else
+      rem_here = total_words - 10'd1;
+  end
+
+  assign rec_ends      = len_known_after & (rem_here <= {7'd0, avail});
+  assign seg_end       = rec_ends ? ({1'b0, ptr} + rem_here[2:0]) : 3'd4;
+  assign data_end      = rec_ends ? (seg_end - 3'd1) : 3'd4;
+  assign has_last_data = len_known_after & (rem_here >= 10'd2) & (rem_here <= {7'd0, avail} + 10'd1);
+  assign beat_finished = ~rec_ends | (seg_end == 3'd4);
+  assign cancel_now    = p_fill | (~at_header & rec_cancel) | (len_here & len_bad);
+
+  // ================================================================
+  // Parse control
+  // ================================================================
+
+  logic        window_ok;
+  logic        credit_ok;
+  logic        record_ok;
+  logic        base_ok;
+  logic        fill_go;
+  logic        late_go;
+  logic        check_go;
+  logic        discard_go;
+  logic        slot_go;
+  logic        data_ok;
+  logic        pad_go;
+  logic        start_go;
+  logic        start_drop;
+  logic        continue_go;
+  logic        segment_go;
+  logic        to_q;
+  logic        consume;
+  logic        page_window_request;
+  logic        end_reached;
+  logic        carry_real;
+  logic        end_carry_go;
+  logic [2:0]  beat_count;
+
+  assign window_ok  = window_valid & (window_half == p_page[PAGE_W-1]);
+  assign credit_ok  = ({1'b0, beat_count} + {3'd0, q_valid}) < 4'(BEAT_DEPTH);
+  assign record_ok  = (rec_inflight < 3'(RECORD_LIMIT));
+  assign carry_real = (p_mode == M_RECORD) & ~rec_phantom;
+  assign frozen     = crc_freeze | err_wait | abort_pending | (pend_err & ~carry_real);
+
+  assign base_ok     = active & ~frozen & ~p_fill & ~late_valid & p_valid;
+  assign fill_go     = active & p_fill & credit_ok;
+  assign late_go     = active & late_valid & ~p_fill;
+  assign discard_go  = base_ok & discard_page;
+  assign slot_go     = base_ok & ~discard_page & slot_beat;
+  assign check_go    = base_ok & ~discard_page & ~slot_beat & (p_beat == 9'd0) & ~p_checked;
+  assign data_ok     = base_ok & ~discard_page & ~slot_beat & ((p_beat != 9'd0) | p_checked);
+  assign pad_go      = data_ok & ((p_mode == M_PAD) | ((p_mode == M_HEADER) & key_zero));
+  assign start_go    = data_ok & (p_mode == M_HEADER) & ~key_zero & ~drop_page & window_ok
+                     & record_ok & credit_ok;
+  assign start_drop  = data_ok & (p_mode == M_HEADER) & ~key_zero & drop_page;
+  assign continue_go = data_ok & (p_mode == M_RECORD) & (rec_phantom | credit_ok);
+  assign segment_go  = fill_go | start_go | start_drop | continue_go;
+  assign to_q        = fill_go | start_go | (continue_go & ~rec_phantom);
+
+  assign page_window_request = data_ok & (p_mode == M_HEADER) & ~key_zero & ~drop_page & ~window_ok;
+
+  assign p_done  = (idle & p_valid) | discard_go | slot_go | pad_go
+                 | ((start_go | start_drop | continue_go) & beat_finished);
+  assign consume = p_done & active;
+
+  assign end_reached  = vend_seen & (pages_done >= vend_count) & ~p_valid;
+  assign end_carry_go = active & end_reached & carry_real & ~p_fill & ~pend_err & ~late_valid
+                      & ~crc_freeze & ~err_wait & ~abort_pending;
+
+  // Beat-0 checks of a new page
+  logic order_bad;
+  logic page_follows;
+
+  assign order_bad    = (p_seg != victim_segment) | (have_page & (p_page <= last_page));
+  assign page_follows = have_page & (p_page == last_page + 14'd1);
+
+  // Slot table check against the parsed starts
+  logic slot_mismatch;
+
+  always_comb begin
+    logic [15:0] entry;
+    logic [4:0]  index;
+    logic        expected;
+    slot_mismatch = (start_count > 6'd32);
+    for (int slot = 0; slot < 16; slot++) begin
+      entry    = p_data[16*slot +: 16];
+      index    = {p_beat[0], 4'(slot)};
+      expected = ({1'b0, index} < start_count);
+      if (entry[15] != expected)
+        slot_mismatch = 1'b1;
+      if (entry[15] && (entry[10:0] != start_pos[index]))
+        slot_mismatch = 1'b1;
+    end
+  end
+
+  // Words of the record past the data area of a cut page
+  logic [9:0] cut_rem;
+  logic [9:0] cut_tail;
+
+  assign cut_rem  = rec_len_known ? rec_rem : 10'd2;
+  assign cut_tail = ({1'b0, cut_rem} > late_left) ? (cut_rem - late_left[9:0]) : 10'd0;
+
+  // Page-end errors, raised one cycle after the beat
+  logic       trunc_now;
+  logic       slot_fail_now;
+  logic [10:0] words_left;
+
+  assign trunc_now     = consume & p_end & p_last & (p_beat != 9'd511) & ~discard_page;
+  assign slot_fail_now = slot_go & ~drop_page & (p_beat == 9'd511) & (slot_bad | slot_mismatch);
+  assign words_left    = slot_beat ? 11'd0 : (11'd2036 - {p_beat, 2'b00});
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || flush) begin
+      late_valid <= 1'b0;
+    end else if (trunc_now || slot_fail_now) begin
+      late_valid <= 1'b1;
+    end else if (late_go) begin
+      late_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (trunc_now || slot_fail_now) begin
+      late_kind <= trunc_now ? NK_TRUNCATED : NK_FRAMING;
+      late_page <= p_page;
+      late_left <= words_left;
+    end
+  end
+
+  // ================================================================
+  // Parse state
+  // ================================================================
+
+  always_ff @(posedge gated_clk) begin
+    if (rst)
+      pages_done <= 15'd0;
+    else if (idle && victim_valid)
+      pages_done <= 15'd0;
+    else if (consume && p_end)
+      pages_done <= pages_done + 15'd1;
+  end
+
+  logic skip_answer;
+
+  assign skip_answer = answer & ~vans_abort;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || flush) begin
+      p_checked     <= 1'b0;
+      p_mode        <= M_HEADER;
+      p_ptr         <= 2'd0;
+      rec_rem       <= 10'd0;
+      rec_len_known <= 1'b0;
+      rec_phantom   <= 1'b0;
+      rec_cancel    <= 1'b0;
+      p_fill        <= 1'b0;
+      fill_tail     <= 10'd0;
+      fill_unknown  <= 1'b0;
+      page_open     <= 1'b0;
+      drop_page     <= 1'b0;
+      discard_page  <= 1'b0;
+      have_page     <= 1'b0;
+      last_page     <= '0;
+      start_count   <= 6'd0;
+      slot_bad      <= 1'b0;
+      pend_err      <= 1'b0;
+      pend_kind     <= 8'd0;
+      pend_page     <= '0;
+      pend_discard  <= 1'b0;
+      half_taken    <= 2'b00;
+    end else begin
+      if (p_take)
+        p_checked <= 1'b0;
+
+      // Record segments
+      if (segment_go) begin
+        if (rec_ends) begin
+          p_mode        <= M_HEADER;
+          p_ptr         <= seg_end[1:0];
+          rec_len_known <= 1'b0;
+          rec_phantom   <= 1'b0;
+          rec_cancel    <= 1'b0;
+        end else begin
+          p_mode        <= M_RECORD;
+          p_ptr         <= 2'd0;
+          rec_rem       <= rem_here - {7'd0, avail};
+          rec_len_known <= len_known_after;
+          rec_cancel    <= cancel_now;
+        end
+        if (start_go)
+          rec_phantom <= 1'b0;
+        if (start_drop && !rec_ends)
+          rec_phantom <= 1'b1;
+        if (start_go && !start_count[5]) begin
+          start_pos[start_count[4:0]] <= {p_beat, ptr};
+        end
+        if (start_go && (start_count != 6'd33))
+          start_count <= start_count + 6'd1;
+        if (!p_fill && !rec_phantom && !start_drop && len_here && len_bad && !pend_err) begin
+          pend_err     <= 1'b1;
+          pend_kind    <= NK_FRAMING;
+          pend_page    <= p_page;
+          pend_discard <= 1'b1;
+        end
+      end
+
+      // End of a filler run: skip the tail of the cut record in the next page,
+      // whose length word is still to come when the header was the page's last word
+      if (fill_go && rec_ends) begin
+        p_fill <= 1'b0;
+        p_ptr  <= 2'd0;
+        if (fill_unknown) begin
+          p_mode        <= M_RECORD;
+          rec_phantom   <= 1'b1;
+          rec_len_known <= 1'b0;
+        end else if (fill_tail != 10'd0) begin
+          p_mode        <= M_RECORD;
+          rec_phantom   <= 1'b1;
+          rec_len_known <= 1'b1;
+          rec_rem       <= fill_tail;
+        end
+      end
+
+      // Padding ends the records of the page
+      if (pad_go) begin
+        p_mode <= M_PAD;
+        p_ptr  <= 2'd0;
+      end
+
+      // Beat 0: order and continuation checks
+      if (check_go) begin
+        if (order_bad) begin
+          pend_err     <= 1'b1;
+          pend_kind    <= NK_ORDER;
+          pend_page    <= p_page;
+          pend_discard <= 1'b1;
+          if (carry_real) begin
+            p_fill       <= 1'b1;
+            fill_tail    <= cut_rem;
+            fill_unknown <= ~rec_len_known;
+            rec_cancel   <= 1'b1;
+          end
+        end else if (carry_real && !page_follows) begin
+          pend_err     <= 1'b1;
+          pend_kind    <= NK_FRAMING;
+          pend_page    <= last_page;
+          pend_discard <= 1'b0;
+          p_fill       <= 1'b1;
+          fill_tail    <= 10'd0;
+          fill_unknown <= 1'b0;
+          rec_cancel   <= 1'b1;
+        end else begin
+          p_checked                      <= 1'b1;
+          have_page                      <= 1'b1;
+          last_page                      <= p_page;
+          page_open                      <= 1'b1;
+          half_taken[p_page[PAGE_W-1]]   <= 1'b1;
+          start_count                    <= 6'd0;
+          if ((p_mode == M_RECORD) && rec_phantom && !page_follows) begin
+            p_mode      <= M_HEADER;
+            rec_phantom <= 1'b0;
+          end
+        end
+      end
+
+      // Slot table beats
+      if (slot_go)
+        slot_bad <= (p_beat[0] & slot_bad) | slot_mismatch;
+
+      // Page end
+      if (consume && p_end) begin
+        page_open <= 1'b0;
+        drop_page    <= 1'b0;
+        discard_page <= 1'b0;
+        if ((p_mode == M_PAD) || pad_go) begin
+          p_mode <= M_HEADER;
+          p_ptr  <= 2'd0;
+        end
+      end
+
+      // Truncated page or bad slot table
+      if (late_go) begin
+        pend_err     <= 1'b1;
+        pend_kind    <= late_kind;
+        pend_page    <= late_page;
+        pend_discard <= 1'b0;
+        if (carry_real) begin
+          p_fill       <= 1'b1;
+          fill_tail    <= cut_tail;
+          fill_unknown <= ~rec_len_known & (late_left == 11'd0);
+          rec_cancel   <= 1'b1;
+        end
+      end
+
+      // Last page ended inside a record
+      if (end_carry_go) begin
+        pend_err     <= 1'b1;
+        pend_kind    <= NK_FRAMING;
+        pend_page    <= last_page;
+        pend_discard <= 1'b0;
+        p_fill       <= 1'b1;
+        fill_tail    <= 10'd0;
+        fill_unknown <= 1'b0;
+        rec_cancel   <= 1'b1;
+      end
+
+      // Skip answer: a bad page is dropped whole, the rest of a good one is
+      // parsed without relocation so that a record carried out of it is skipped
+      if (skip_answer && (err_source == E_PARSE)) begin
+        pend_err <= 1'b0;
+        if (pend_discard && (pend_kind == NK_ORDER)) begin
+          discard_page <= 1'b1;
+        end else if (pend_discard && page_open) begin
+          drop_page <= 1'b1;
+        end
+      end
+      if (skip_answer && (err_source == E_AXI) && page_open)
+        drop_page <= 1'b1;
+    end
+  end
+
+  // ================================================================
+  // Lookups at the header
+  // ================================================================
+
+  assign hz_match_valid    = start_go;
+  assign hz_match_key      = key_word;
+  assign bm_lookup_valid   = start_go;
+  assign bm_lookup_granule = {p_page[12:0], p_beat[8:5]};
+
+  // ================================================================
+  // Liveness stage
+  // ================================================================
+
+  logic [255:0]      q_data;
+  logic [1:0]        q_ptr;
+  logic [2:0]        q_end;
+  logic              q_first;
+  logic              q_last;
+  logic              q_trailer;
+  logic              q_desc;
+  logic [LEN_W-1:0]  q_len;
+  logic [HINT_W-1:0] q_hint;
+  logic              q_cancel;
+  logic [PAGE_W-1:0] q_page;
+  logic [4:0]        q_slot;
+  logic              q_live;
+  logic [KEY_W-1:0]  q_key_hold;
+  logic [LOC_W-1:0]  q_old_hold;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || flush)
+      q_valid <= 1'b0;
+    else
+      q_valid <= to_q;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (to_q) begin
+      q_data    <= p_data;
+      q_ptr     <= ptr;
+      q_end     <= data_end;
+      q_first   <= start_go;
+      q_last    <= has_last_data;
+      q_trailer <= rec_ends;
+      q_desc    <= len_here;
+      q_len     <= len_value;
+      q_hint    <= len_word[17:16];
+      q_cancel  <= cancel_now;
+      q_page    <= p_page;
+      q_slot    <= start_count[4:0];
+    end
+  end
+
+  logic [KEY_W-1:0] q_key;
+  logic [LOC_W-1:0] q_old;
+  logic             live_now;
+  logic             beat_stage;
+  logic             beat_push;
+  logic             desc_stage;
+  logic             desc_push;
+
+  assign q_key      = q_data[64*q_ptr +: 64];
+  assign q_old      = q_first ? {victim_segment, q_page, q_slot} : q_old_hold;
+  assign live_now   = q_first ? (bm_lookup_bit & ~hz_match_hit) : q_live;
+  assign beat_stage = q_valid & (q_end > {1'b0, q_ptr});
+  assign beat_push  = beat_stage & live_now;
+  assign desc_stage = q_valid & q_desc;
+  assign desc_push  = desc_stage & live_now;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || flush)
+      q_live <= 1'b0;
+    else if (q_valid && q_first)
+      q_live <= live_now;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (q_valid && q_first) begin
+      q_key_hold <= q_key;
+      q_old_hold <= q_old;
+    end
+  end
+
+  // ================================================================
+  // CRC check
+  // ================================================================
+
+  logic              verdict_valid;
+  logic              verdict_ok;
+  logic              verdict_error;
+  logic [PAGE_W-1:0] verdict_page;
+  logic              crc_busy;
+
+  relocator_crc u_crc (
+    .clk           (gated_clk),
+    .rst           (rst),
+    .flush         (flush),
+    .job_valid     (q_valid & live_now),
+    .job_load      (q_valid),
+    .job_beat      (q_data),
+    .job_start     (q_ptr),
+    .job_end       (q_end),
+    .job_first     (q_first),
+    .job_trailer   (q_trailer),
+    .job_cancel    (q_cancel),
+    .job_page      (q_old[18:5]),
+    .verdict_valid (verdict_valid),
+    .verdict_ok    (verdict_ok),
+    .verdict_error (verdict_error),
+    .verdict_page  (verdict_page),
+    .busy          (crc_busy)
+  );
+
+  // ================================================================
+  // Beat, descriptor and verdict queues
+  // ================================================================
+
+  localparam int BEAT_ENTRY = 256 + 4;
+  localparam int DESC_ENTRY = KEY_W + LEN_W + HINT_W + LOC_W;
+  localparam int VERD_ENTRY = 2 + PAGE_W;
+
+  logic                  beat_valid;
+  logic [BEAT_ENTRY-1:0] beat_head;
+  logic                  desc_valid;
+  logic [DESC_ENTRY-1:0] desc_head;
+  logic [2:0]            desc_count;
+  logic                  verd_valid;
+  logic [VERD_ENTRY-1:0] verd_head;
+  logic [2:0]            verd_count;
+  logic                  head_first;
+  logic                  head_last;
+
+  assign head_first = beat_head[257];
+  assign head_last  = beat_head[256];
+
+  relocator_fifo #(
+    .WIDTH (BEAT_ENTRY),
+    .DEPTH (BEAT_DEPTH)
+  ) u_beat_queue (
+    .clk        (gated_clk),
+    .rst        (rst),
+    .flush      (flush),
+    .stage      (beat_stage),
+    .push       (beat_push),
+    .push_data  ({q_ptr, q_first, q_last, q_data}),
+    .pop        (out_load),
+    .head_valid (beat_valid),
+    .head_data  (beat_head),
+    .count      (beat_count)
+  );
+
+  relocator_fifo #(
+    .WIDTH (DESC_ENTRY),
+    .DEPTH (RECORD_LIMIT)
+  ) u_desc_queue (
+    .clk        (gated_clk),
+    .rst        (rst),
+    .flush      (flush),
+    .stage      (desc_stage),
+    .push       (desc_push),
+    .push_data  ({q_first ? q_key : q_key_hold, q_len, q_hint, q_old}),
+    .pop        (out_load & head_first),
+    .head_valid (desc_valid),
+    .head_data  (desc_head),
+    .count      (desc_count)
+  );
+
+  relocator_fifo #(
+    .WIDTH (VERD_ENTRY),
+    .DEPTH (RECORD_LIMIT)
+  ) u_verdict_queue (
+    .clk        (gated_clk),
+    .rst        (rst),
+    .flush      (flush),
+    .stage      (verdict_valid),
+    .push       (verdict_valid),
+    .push_data  ({verdict_ok, verdict_error, verdict_page}),
+    .pop        (out_load & head_last),
+    .head_valid (verd_valid),
+    .head_data  (verd_head),
+    .count      (verd_count)
+  );
+
+  // Records between the header and their last beat to a head
+  always_ff @(posedge gated_clk) begin
+    if (rst || flush)
+      rec_inflight <= 3'd0;
+    else
+      rec_inflight <= rec_inflight + {2'd0, start_go}
+                    - {2'd0, q_valid & q_first & ~live_now}
+                    - {2'd0, out_load & head_last};
+  end
+
+  // ================================================================
+  // Stream to the heads
+  // ================================================================
+
+  logic [255:0]      out_data;
+  logic              out_first;
+  logic              out_last;
+  logic [1:0]        out_src;
+  logic              out_ok;
+  logic [2:0]        out_head;
+  logic [LEN_W-1:0]  out_len;
+  logic [KEY_W-1:0]  out_key;
+  logic [LOC_W-1:0]  out_old;
+  logic [HINT_W-1:0] desc_hint;
+
+  assign desc_hint = desc_head[LOC_W +: HINT_W];
+  logic head_ready;
+
+  always_comb begin
+    head_ready = 1'b0;
+    for (int head = 0; head < NUM_HEADS; head++) begin
+      if (out_head == 3'(head))
+        head_ready = rloc_ready[head];
+    end
+  end
+
+  assign out_xfer  = out_valid & head_ready;
+  assign out_load  = beat_valid & (~out_valid | out_xfer) & ~out_hold
+                   & (~head_first | desc_valid) & (~head_last | verd_valid);
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || flush) begin
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= 1'b1;
+    end else if (out_xfer) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (out_load) begin
+      out_data  <= beat_head[255:0];
+      out_first <= head_first;
+      out_last  <= head_last;
+      out_src   <= beat_head[259:258];
+      out_ok    <= head_last & verd_head[VERD_ENTRY-1];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (out_load && head_first) begin
+      out_key  <= desc_head[DESC_ENTRY-1 -: KEY_W];
+      out_len  <= desc_head[LOC_W + HINT_W +: LEN_W];
+      out_old  <= desc_head[LOC_W-1:0];
+      out_head <= 3'(32'(desc_hint) % NUM_HEADS);
+    end
+  end
+
+  assign rloc_valid    = out_valid;
+  assign rloc_head     = out_head;
+  assign rloc_data     = out_data;
+  assign rloc_first    = out_first;
+  assign rloc_last     = out_last;
+  assign rloc_len      = out_len;
+  assign rloc_src_word = out_src;
+  assign rloc_key      = out_key;
+  assign rloc_old      = out_old;
+  assign rloc_crc_ok   = out_ok;
+
+  // ================================================================
+  // Errors
+  // ================================================================
+
+  assign pipe_empty = ~q_valid & ~crc_busy & (beat_count == 3'd0) & (desc_count == 3'd0)
+                    & (verd_count == 3'd0) & ~out_valid & ~p_fill;
+  assign answer     = vans_valid & err_wait;
+  assign vic_stop   = err_wait | crc_freeze | late_valid | (pend_err & ~carry_real);
+
+  // A failed record stops the output after its last beat, before its notice
+  always_ff @(posedge gated_clk) begin
+    if (rst || flush) begin
+      crc_freeze  <= 1'b0;
+      crc_request <= 1'b0;
+      out_hold    <= 1'b0;
+    end else begin
+      if (verdict_valid && verdict_error)
+        crc_freeze <= 1'b1;
+      if (out_load && head_last && verd_head[VERD_ENTRY-2]) begin
+        out_hold    <= 1'b1;
+        crc_request <= 1'b1;
+      end
+      if (load_crc_notice)
+        crc_request <= 1'b0;
+      if (skip_answer && (err_source == E_CRC)) begin
+        crc_freeze <= 1'b0;
+        out_hold   <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (out_load && head_last && verd_head[VERD_ENTRY-2])
+      crc_page <= verd_head[PAGE_W-1:0];
+  end
+
+  // ================================================================
+  // Notices and victim messages
+  // ================================================================
+
+  logic load_announce;
+  logic load_done_msg;
+
+  assign notice_free       = ~notice_valid | rnot_ready;
+  assign load_announce     = notice_free & (ctl_state == C_ANNOUNCE);
+  assign load_done_msg     = notice_free & (ctl_state == C_DONE);
+  assign load_axi_notice   = notice_free & (ctl_state == C_AXI_ERROR) & ~err_wait & ~abort_pending;
+  assign load_crc_notice   = notice_free & crc_request & ~err_wait & ~abort_pending;
+  assign load_parse_notice = notice_free & pend_err & ~carry_real & pipe_empty & ~crc_request
+                           & ~out_hold & ~err_wait & ~abort_pending & (ctl_state == C_RUN);
+
+  function automatic logic [127:0] notice_word(input logic [7:0] kind,
+                                               input logic [SEG_W-1:0] segment,
+                                               input logic [PAGE_W-1:0] page);
+    logic [127:0] word;
+    word         = '0;
+    word[7:0]    = kind;
+    word[28:16]  = segment;
+    word[45:32]  = page;
+    return word;
+  endfunction
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      notice_valid <= 1'b0;
+    end else if (load_announce || load_done_msg || load_axi_notice || load_crc_notice
+                 || load_parse_notice) begin
+      notice_valid <= 1'b1;
+    end else if (rnot_ready) begin
+      notice_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (load_announce) begin
+      notice_type        <= MSG_VICTIM;
+      notice_data        <= '0;
+      notice_data[12:0]  <= victim_segment;
+      notice_data[30:16] <= victim_points;
+    end else if (load_done_msg) begin
+      notice_type        <= MSG_VICTIM_DONE;
+      notice_data        <= '0;
+      notice_data[12:0]  <= victim_segment;
+      notice_data[46:32] <= pages_done;
+    end else if (load_axi_notice) begin
+      notice_type <= MSG_NOTICE;
+      notice_data <= notice_word(NK_AXI, victim_segment, last_page);
+    end else if (load_crc_notice) begin
+      notice_type <= MSG_NOTICE;
+      notice_data <= notice_word(NK_CRC, victim_segment, crc_page);
+    end else if (load_parse_notice) begin
+      notice_type <= MSG_NOTICE;
+      notice_data <= notice_word(pend_kind, victim_segment, pend_page);
+    end
+  end
+
+  assign rnot_valid = notice_valid;
+  assign rnot_type  = notice_type;
+  assign rnot_data  = notice_data;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || flush) begin
+      err_wait      <= 1'b0;
+      err_source    <= E_CRC;
+      abort_pending <= 1'b0;
+    end else begin
+      if (load_crc_notice) begin
+        err_wait   <= 1'b1;
+        err_source <= E_CRC;
+      end else if (load_parse_notice) begin
+        err_wait   <= 1'b1;
+        err_source <= E_PARSE;
+      end else if (load_axi_notice) begin
+        err_wait   <= 1'b1;
+        err_source <= E_AXI;
+      end
+      if (answer) begin
+        err_wait <= 1'b0;
+        if (vans_abort)
+          abort_pending <= 1'b1;
+      end
+    end
+  end
+
+  // ================================================================
+  // Victim sequencer
+  // ================================================================
+
+  logic       sequencer_ready;
+  logic       switch_request;
+  logic       abort_finish;
+  logic       need_finish0;
+  logic       need_finish1;
+  logic       start_op;
+  logic       start_write;
+  logic       start_half;
+  logic [39:0] op_offset;
+
+  assign active = (ctl_state == C_RUN);
+  assign idle   = (ctl_state == C_IDLE);
+
+  assign sequencer_ready = active & pipe_empty & ~err_wait & ~pend_err & ~crc_freeze
+                         & ~crc_request & ~out_hold & ~late_valid & ~abort_pending;
+  assign switch_request  = page_window_request;
+  assign need_finish0    = half_taken[0] & ~half_finished[0];
+  assign need_finish1    = half_taken[1] & ~half_finished[1];
+  assign abort_finish    = abort_pending & ~out_valid;
+
+  // Finish half 0 before the first record of half 1 is judged
+  always_comb begin
+    start_op    = 1'b0;
+    start_write = 1'b0;
+    start_half  = 1'b0;
+    if (sequencer_ready) begin
+      if (switch_request) begin
+        start_op = 1'b1;
+        if (p_page[PAGE_W-1] && need_finish0) begin
+          start_write = 1'b1;
+          start_half  = 1'b0;
+        end else begin
+          start_write = 1'b0;
+          start_half  = p_page[PAGE_W-1];
+        end
+      end else if (end_reached && !carry_real && (need_finish0 || need_finish1)) begin
+        start_op    = 1'b1;
+        start_write = 1'b1;
+        start_half  = ~need_finish0;
+      end
+    end
+  end
+
+  assign op_offset = {12'd0, victim_segment, start_half, 14'd0};
+  assign flush     = done_pulse | abort_pulse;
+
+  always_ff @(posedge gated_clk) begin
+    if (start_op) begin
+      op_write       <= start_write;
+      op_half        <= start_half;
+      window_address <= map_base + op_offset;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      ctl_state      <= C_IDLE;
+      victim_segment <= '0;
+      victim_points  <= '0;
+      vend_seen      <= 1'b0;
+      vend_count     <= 15'd0;
+      window_valid   <= 1'b0;
+      window_half    <= 1'b0;
+      half_finished  <= 2'b00;
+      op_error       <= 1'b0;
+      done_pulse     <= 1'b0;
+      abort_pulse    <= 1'b0;
+    end else begin
+      done_pulse  <= 1'b0;
+      abort_pulse <= 1'b0;
+
+      if (vend_valid && !idle && (vend_seg == victim_segment)) begin
+        vend_seen  <= 1'b1;
+        vend_count <= vend_pages;
+      end
+
+      if (abort_finish) begin
+        ctl_state   <= C_IDLE;
+        abort_pulse <= 1'b1;
+      end else begin
+        case (ctl_state)
+          C_IDLE: begin
+            if (victim_valid) begin
+              ctl_state      <= C_ANNOUNCE;
+              victim_segment <= victim_seg;
+              victim_points  <= victim_score;
+              vend_seen      <= 1'b0;
+              window_valid   <= 1'b0;
+              half_finished  <= 2'b00;
+            end
+          end
+          C_ANNOUNCE: begin
+            if (load_announce)
+              ctl_state <= C_RUN;
+          end
+          C_RUN: begin
+            if (start_op)
+              ctl_state <= start_write ? C_FRAME_ON : C_WINDOW_ON;
+            else if (sequencer_ready && end_reached && !carry_real)
+              ctl_state <= C_DONE;
+          end
+          C_FRAME_ON: begin
+            if (frame_drain_done)
+              ctl_state <= C_FRAME_OFF;
+          end
+          C_FRAME_OFF: begin
+            if (!frame_drain_done)
+              ctl_state <= C_INDEX_ON;
+          end
+          C_INDEX_ON: begin
+            if (idx_drain_done)
+              ctl_state <= C_INDEX_OFF;
+          end
+          C_INDEX_OFF: begin
+            if (!idx_drain_done)
+              ctl_state <= C_WINDOW_ON;
+          end
+          C_WINDOW_ON: begin
+            if (win_restart) begin
+              ctl_state <= C_RETRY;
+            end else if (win_done || win_error) begin
+              ctl_state <= C_WINDOW_OFF;
+              op_error  <= win_error;
+            end
+          end
+          C_RETRY: begin
+            ctl_state <= C_WINDOW_ON;
+          end
+          C_WINDOW_OFF: begin
+            if (!win_done && !win_error) begin
+              if (op_error) begin
+                ctl_state <= C_AXI_ERROR;
+              end else begin
+                ctl_state <= C_RUN;
+                if (op_write) begin
+                  half_finished[op_half] <= 1'b1;
+                end else begin
+                  window_valid <= 1'b1;
+                  window_half  <= op_half;
+                end
+              end
+            end
+          end
+          C_AXI_ERROR: begin
+            if (skip_answer) begin
+              ctl_state <= C_RUN;
+              op_error  <= 1'b0;
+              if (op_write) begin
+                half_finished[op_half] <= 1'b1;
+              end else begin
+                window_valid <= 1'b1;
+                window_half  <= op_half;
+              end
+            end
+          end
+          C_DONE: begin
+            if (load_done_msg) begin
+              ctl_state  <= C_IDLE;
+              done_pulse <= 1'b1;
+            end
+          end
+          default: begin
+            ctl_state <= C_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  assign victim_ready    = idle;
+  assign victim_done     = done_pulse;
+  assign victim_abort    = abort_pulse;
+  assign win_req         = (ctl_state == C_WINDOW_ON);
+  assign win_write       = op_write;
+  assign win_addr        = window_address;
+  assign frame_drain_req = (ctl_state == C_FRAME_ON);
+  assign idx_drain_req   = (ctl_state == C_INDEX_ON);
+
+  assign stat_victim_busy  = ~idle;
+  assign stat_victim_seg   = victim_segment;
+  assign stat_victim_pages = pages_done;
+
+endmodule

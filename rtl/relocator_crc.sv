@@ -1,0 +1,146 @@
+// ----------------------------------------------------------------
+// relocator_crc.sv  CRC-32C check of relocated records
+// ----------------------------------------------------------------
+
+module relocator_crc
+  import otaru_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                flush,
+
+  // Segment of a live record
+  input  logic                job_valid,
+  input  logic                job_load,
+  input  logic [BEAT_W-1:0]   job_beat,
+  input  logic [1:0]          job_start,
+  input  logic [2:0]          job_end,
+  input  logic                job_first,
+  input  logic                job_trailer,
+  input  logic                job_cancel,
+  input  logic [PAGE_W-1:0]   job_page,
+
+  // Verdict, one per record, in record order
+  output logic                verdict_valid,
+  output logic                verdict_ok,
+  output logic                verdict_error,
+  output logic [PAGE_W-1:0]   verdict_page,
+  output logic                busy
+);
+
+  // ================================================================
+  // Stage 0: align the record words to the end of the beat
+  // ================================================================
+
+  logic [BEAT_W-1:0] aligned;
+  logic [63:0]       trailer_word;
+  logic [2:0]        word_count;
+
+  always_comb begin
+    aligned = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int source = 0; source < 4; source++) begin
+        if ((source - slot == int'(job_end) - 4) && (source >= int'(job_start)))
+          aligned[64*slot +: 64] = job_beat[64*source +: 64];
+      end
+    end
+  end
+
+  assign trailer_word = job_beat[64*job_end[1:0] +: 64];
+  assign word_count   = job_end - {1'b0, job_start};
+
+  logic              s0_valid;
+  logic [BEAT_W-1:0] s0_aligned;
+  logic [2:0]        s0_words;
+  logic              s0_first;
+  logic              s0_trailer;
+  logic              s0_cancel;
+  logic [32:0]       s0_check;
+  logic [PAGE_W-1:0] s0_page;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      s0_valid <= 1'b0;
+    else
+      s0_valid <= job_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_load) begin
+      s0_aligned <= aligned;
+      s0_words   <= word_count;
+      s0_first   <= job_first;
+      s0_trailer <= job_trailer;
+      s0_cancel  <= job_cancel;
+      s0_check   <= trailer_word[32:0];
+      s0_page    <= job_page;
+    end
+  end
+
+  // ================================================================
+  // Stage 1: data term of the beat from a zero state
+  // ================================================================
+
+  logic              s1_valid;
+  logic [31:0]       s1_term;
+  logic [2:0]        s1_words;
+  logic              s1_first;
+  logic              s1_trailer;
+  logic              s1_cancel;
+  logic [32:0]       s1_check;
+  logic [PAGE_W-1:0] s1_page;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      s1_valid <= 1'b0;
+    else
+      s1_valid <= s0_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_valid) begin
+      s1_term    <= crc_bytes(32'h0, s0_aligned, BEAT_B);
+      s1_words   <= s0_words;
+      s1_first   <= s0_first;
+      s1_trailer <= s0_trailer;
+      s1_cancel  <= s0_cancel;
+      s1_check   <= s0_check;
+      s1_page    <= s0_page;
+    end
+  end
+
+  // ================================================================
+  // Stage 2: state loop and trailer compare
+  // ================================================================
+
+  logic [31:0] state;
+  logic [31:0] shifted;
+  logic [31:0] next_state;
+  logic        match;
+
+  // Advance the state over as many zero words as the beat carried
+  always_comb begin
+    case (s1_words)
+      3'd1:    shifted = crc_bytes(state, '0, 8);
+      3'd2:    shifted = crc_bytes(state, '0, 16);
+      3'd3:    shifted = crc_bytes(state, '0, 24);
+      3'd4:    shifted = crc_bytes(state, '0, 32);
+      default: shifted = state;
+    endcase
+  end
+
+  assign next_state = s1_first ? s1_term : (shifted ^ s1_term);
+  assign match      = (next_state == s1_check[31:0]);
+
+  always_ff @(posedge clk) begin
+    if (s1_valid)
+      state <= next_state;
+  end
+
+  assign verdict_valid = s1_valid & s1_trailer;
+  assign verdict_ok    = match & ~s1_check[32] & ~s1_cancel;
+  assign verdict_error = ~match & ~s1_check[32] & ~s1_cancel;
+  assign verdict_page  = s1_page;
+  assign busy          = s0_valid | s1_valid;
+
+endmodule
