@@ -434,10 +434,13 @@ open and sealed frames are discarded, the hazard table, heap and grant
 FIFO are emptied and the registers return to zero. Updates already sent
 for pages that did not leave on ``page_`` are void. The host command
 path therefore releases a location, and clears its bit, only after the
-page of the update that replaced it has left on ``page_``. After release, the
-segment table is cleared (2,048 cycles), during which ``put_tready`` stays
-low, and ``idx_`` and ``vic_`` are ready for transfers from the first
-cycle.
+page of the update that replaced it has left on ``page_``.
+
+The reset ends on the fourth rising edge of clk_core after
+``core_rst_n`` rises (two synchronizer stages, a registered copy and the
+first register stage), and ``vic_tready`` is high from the cycle after
+that edge at the latest. The segment table is then cleared (2,048
+cycles), during which ``put_tready`` stays low.
 
 A core reset alone also resets the clk_fab side's queues: write bursts
 already issued complete with ``axi_wstrb`` zero, and read data already
@@ -448,7 +451,8 @@ requested is taken and discarded.
 
 ``fab_rst_n`` low for at least 16 clk_fab cycles and 16 clk_core cycles
 resets the clk_fab side. ``axi_awvalid``, ``axi_wvalid`` and
-``axi_arvalid`` fall in the cycle that it falls. A window exchange in
+``axi_arvalid``, ``axi_bready`` and ``axi_rready`` fall in the cycle
+that it falls. A window exchange in
 progress is abandoned and restarted from its first line after the reset.
 The streams on clk_core go on.
 

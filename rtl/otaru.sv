@@ -95,20 +95,50 @@ module otaru
 
   logic core_rst;
   logic fab_rst;
+  logic core_rst_now;
+  logic fab_rst_now;
 
   reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .rst_now   (core_rst_now)
   );
 
   reset_sync u_fab_reset (
     .clk       (clk_fab),
     .rst_n     (fab_rst_n),
     .scan_mode (scan_mode),
-    .rst       (fab_rst)
+    .rst       (fab_rst),
+    .rst_now   (fab_rst_now)
   );
+
+  // ================================================================
+  // Port handshakes in reset
+  // ================================================================
+
+  // Each handshake falls with its reset pin, so no transfer completes in
+  // reset even before the next clock edge
+  logic put_tready_unit;
+  logic idx_tvalid_unit;
+  logic page_tvalid_unit;
+  logic vic_tready_unit;
+  logic axi_awvalid_unit;
+  logic axi_wvalid_unit;
+  logic axi_arvalid_unit;
+  logic axi_bready_unit;
+  logic axi_rready_unit;
+
+  assign put_tready  = put_tready_unit & ~core_rst_now;
+  assign idx_tvalid  = idx_tvalid_unit & ~core_rst_now;
+  assign page_tvalid = page_tvalid_unit & ~core_rst_now;
+  assign vic_tready  = vic_tready_unit & ~core_rst_now;
+  assign axi_awvalid = axi_awvalid_unit & ~fab_rst_now;
+  assign axi_wvalid  = axi_wvalid_unit & ~fab_rst_now;
+  assign axi_arvalid = axi_arvalid_unit & ~fab_rst_now;
+  assign axi_bready  = axi_bready_unit & ~fab_rst_now;
+  assign axi_rready  = axi_rready_unit & ~fab_rst_now;
 
   // ================================================================
   // Ingress, configuration, hazard table, index egress
@@ -145,6 +175,7 @@ module otaru
   logic             hz_match_hit;
   logic             hz_rel_valid;
   logic [TAG_W-1:0] hz_rel_tag;
+  logic [HAZARD_ENTRIES-1:0] hz_valid_mask;
 
   // Registers
   logic        gc_enable;
@@ -206,6 +237,7 @@ module otaru
   logic             stat_victim_busy;
   logic [SEG_W-1:0] stat_victim_seg;
   logic [14:0]      stat_victim_pages;
+  logic [15:0]      stat_victim_errors;
 
   put_ingress #(
     .NUM_HEADS (NUM_HEADS)
@@ -217,7 +249,7 @@ module otaru
     .put_tkeep       (put_tkeep),
     .put_tlast       (put_tlast),
     .put_tvalid      (put_tvalid),
-    .put_tready      (put_tready),
+    .put_tready      (put_tready_unit),
     .hz_wr_valid     (hz_wr_valid),
     .hz_wr_key       (hz_wr_key),
     .hz_wr_tag       (hz_wr_tag),
@@ -281,7 +313,8 @@ module otaru
     .stat_heap_count   (stat_heap_count),
     .stat_victim_busy  (stat_victim_busy),
     .stat_victim_seg   (stat_victim_seg),
-    .stat_victim_pages (stat_victim_pages)
+    .stat_victim_pages (stat_victim_pages),
+    .stat_victim_errors (stat_victim_errors)
   );
 
   hazard_table u_hazard_table (
@@ -296,7 +329,8 @@ module otaru
     .match_key   (hz_match_key),
     .match_hit   (hz_match_hit),
     .rel_valid   (hz_rel_valid),
-    .rel_tag     (hz_rel_tag)
+    .rel_tag     (hz_rel_tag),
+    .valid_mask  (hz_valid_mask)
   );
 
   index_egress u_index_egress (
@@ -305,7 +339,7 @@ module otaru
     .scan_en    (scan_en),
     .idx_tdata  (idx_tdata),
     .idx_tuser  (idx_tuser),
-    .idx_tvalid (idx_tvalid),
+    .idx_tvalid (idx_tvalid_unit),
     .idx_tready (idx_tready),
     .hupd_valid (hupd_valid),
     .hupd_key   (hupd_key),
@@ -517,7 +551,7 @@ module otaru
     .page_tdata     (page_tdata),
     .page_tuser     (page_tuser),
     .page_tlast     (page_tlast),
-    .page_tvalid    (page_tvalid),
+    .page_tvalid    (page_tvalid_unit),
     .page_tready    (page_tready),
     .egr_valid      (egr_valid),
     .egr_ready      (egr_ready),
@@ -568,7 +602,7 @@ module otaru
     .vic_tuser         (vic_tuser),
     .vic_tlast         (vic_tlast),
     .vic_tvalid        (vic_tvalid),
-    .vic_tready        (vic_tready),
+    .vic_tready        (vic_tready_unit),
     .rloc_valid        (rloc_valid),
     .rloc_head         (rloc_head),
     .rloc_ready        (rloc_ready),
@@ -583,6 +617,9 @@ module otaru
     .hz_match_valid    (hz_match_valid),
     .hz_match_key      (hz_match_key),
     .hz_match_hit      (hz_match_hit),
+    .hz_valid_mask     (hz_valid_mask),
+    .hz_rel_valid      (hz_rel_valid),
+    .hz_rel_tag        (hz_rel_tag),
     .bm_lookup_valid   (bm_lookup_valid),
     .bm_lookup_granule (bm_lookup_granule),
     .bm_lookup_bit     (bm_lookup_bit),
@@ -614,7 +651,8 @@ module otaru
     .rnot_data         (rnot_data),
     .stat_victim_busy  (stat_victim_busy),
     .stat_victim_seg   (stat_victim_seg),
-    .stat_victim_pages (stat_victim_pages)
+    .stat_victim_pages (stat_victim_pages),
+    .stat_victim_errors (stat_victim_errors)
   );
 
   validity_bitmap u_validity_bitmap (
@@ -649,30 +687,30 @@ module otaru
     .axi_awlen   (axi_awlen),
     .axi_awsize  (axi_awsize),
     .axi_awburst (axi_awburst),
-    .axi_awvalid (axi_awvalid),
+    .axi_awvalid (axi_awvalid_unit),
     .axi_awready (axi_awready),
     .axi_wdata   (axi_wdata),
     .axi_wstrb   (axi_wstrb),
     .axi_wlast   (axi_wlast),
-    .axi_wvalid  (axi_wvalid),
+    .axi_wvalid  (axi_wvalid_unit),
     .axi_wready  (axi_wready),
     .axi_bid     (axi_bid),
     .axi_bresp   (axi_bresp),
     .axi_bvalid  (axi_bvalid),
-    .axi_bready  (axi_bready),
+    .axi_bready  (axi_bready_unit),
     .axi_arid    (axi_arid),
     .axi_araddr  (axi_araddr),
     .axi_arlen   (axi_arlen),
     .axi_arsize  (axi_arsize),
     .axi_arburst (axi_arburst),
-    .axi_arvalid (axi_arvalid),
+    .axi_arvalid (axi_arvalid_unit),
     .axi_arready (axi_arready),
     .axi_rid     (axi_rid),
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
     .axi_rlast   (axi_rlast),
     .axi_rvalid  (axi_rvalid),
-    .axi_rready  (axi_rready)
+    .axi_rready  (axi_rready_unit)
   );
 
   // ================================================================

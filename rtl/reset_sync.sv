@@ -6,11 +6,13 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_now
 );
 
   logic stage1;
   logic stage2;
+  logic rst_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -22,7 +24,16 @@ module reset_sync (
     end
   end
 
-  // Test mode hands the reset pin straight to the logic
-  assign rst = scan_mode ? ~rst_n : ~stage2;
+  // Port handshakes fall with the pin, without a clock edge
+  assign rst_now = ~stage2;
+
+  // The logic takes a registered copy, so the pin's asynchronous edge ends
+  // at one flop and never reaches the logic cones. Test mode holds it off,
+  // so that scan alone sets every register.
+  always_ff @(posedge clk) begin
+    rst_q <= ~stage2 & ~scan_mode;
+  end
+
+  assign rst = rst_q;
 
 endmodule

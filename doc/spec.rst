@@ -1,0 +1,254 @@
+.. ----------------------------------------------------------------
+.. spec.rst  Otaru-VLS design specification
+.. ----------------------------------------------------------------
+
+==================================
+Otaru-VLS design specification
+==================================
+
+Otaru-VLS is the log-structured value store and garbage-collection engine
+of a key-value SSD controller for a 2 TiB drive. It sits between the
+host command path and the flash channel sequencers. Put records arrive
+on a 256-bit stream and are packed by log heads into 16 KiB flash pages,
+which leave on a second 256-bit stream, while every placed record sends
+an index update on a 128-bit stream. A garbage collector ranks sealed
+segments by cost-benefit score, reads the chosen victim's pages back,
+drops dead records and puts the live ones in again through the same
+heads. What is seen at the ports is specified in doc/interface.rst.
+This document gives the units, their pipelines, the memories, the
+floorplan, the clocks, resets, power and test.
+
+The block is one flat level, ``otaru``, in ASAP7 at 1.05 GHz. Its size
+parameter is ``NUM_HEADS`` (2 to 5, planned 4), and the frame pool has
+``NUM_FRAMES = NUM_HEADS + 1`` frames.
+
+1 Units
+=======
+
+The units and their functions are listed in the table below. SRAMs,
+clock gates and synchronizers sit behind the wrappers ``sram_*``,
+``clock_gate``, ``sync_cell`` and ``reset_sync``.
+
+================ ===================================================== ========
+Module           Function                                              Clock
+================ ===================================================== ========
+put_ingress      port stage, packet parser, hint dispatch, sequence    core
+cfg_regs         registers, grant FIFO, timestamp, notices             core
+hazard_table     32 in-flight put keys, one-cycle match                core
+log_head         aligner, header, CRC-32C, slot table, page counters   core
+frame_pool       five frames of two macros, allocation, steering       core
+page_egress      page stream and page address                          core
+index_egress     update and notice queue, hazard release, drains       core
+relocator        victim page parser, CRC check, liveness, re-insert    core
+validity_bitmap  eight banks holding the 128 MiB window                core
+axi_master       window exchanges, clock-crossing FIFOs                core, fab
+segment_table    live count and seal time, update pipeline             core
+victim_heap      255-entry pipelined heap                              core
+gc_scheduler     score unit, rebuild scan, victim selection            core
+================ ===================================================== ========
+
+2 Data path
+===========
+
+2.1 Put path
+------------
+
+Put ingress registers each beat at the port (cycle 1), decodes a first
+beat (cycle 2) and writes the key into the hazard table (cycle 3). The
+key is written for every accepted first beat, whether or not the
+record's head can take it, so a put's key is in the table within three
+cycles even while its head stalls. ``put_tready`` falls while fewer than
+three entries are free, which covers the two first beats that can be in
+the pipeline behind the port.
+
+Ingress builds the record header in words 2 and 3 of the first beat, so
+the value beats follow with no shift and the record is contiguous from
+word 2. The head rotates each beat by the difference between its write
+position and the record's source word, merges it with a residue
+register, and writes whole beats into its frame, because the frame
+macros have no byte mask. The CRC-32C of header and value is computed
+in two stages: the 256-bit data term of a beat one stage ahead, and then
+the 32-bit state update, which is the only loop. The register is preset
+to zero, so leading zero words of a first beat do not change it, and
+the last beat's state term is chosen by its word count.
+
+2.2 Frames and egress
+---------------------
+
+A frame is two 256x256 macros, beats 0 to 255 and 256 to 511, with their
+own address and enable and shared write data. Egress reads a sealed
+frame at one beat per cycle, and the next frame's first read follows the
+previous frame's last beat. The low macro is handed to a waiting head as
+soon as egress has read beat 255, so a head can refill it while the high
+macro is still being read.
+
+With equal records fed to the heads in turn, every head would fill and
+seal at the same time, and with one spare frame the put stream would
+then wait for egress and leave egress idle afterwards. The first page
+that head ``h`` opens after a core reset or flush is therefore sealed at
+``floor(2040 * (h + 1) / NUM_HEADS)`` words, which spreads the heads'
+seal points over one page. Traffic that stays in turn keeps them apart.
+
+2.3 Relocation
+--------------
+
+The relocator takes the victim's pages in order, parses records from
+their headers, and carries a record that spans a page boundary into the
+next page. At each header it asks the hazard table and the bitmap window
+in the same cycle and has both answers one cycle later. A record whose
+bit is set and whose key matches no entry is streamed to its head while
+its CRC is checked, and the stream runs a few beats behind the parser so
+that the CRC result travels with the last beat. A failed CRC cancels the
+copy in the head: the head marks the trailer's dead bit and the slot
+entry, sends no update and adds no live units. The slot table at the end
+of each page is compared with the parsed start offsets, so a corrupted
+length field is reported as a framing error.
+
+When a half-segment is finished, the relocator asks the heads to seal
+every open page that holds a record and waits until those pages have
+left, then until every update queued before has left on ``idx_``. Only
+then are the half's 512 map lines written back as zeros. Relocated
+records and newer puts that displaced old copies are therefore on their
+way to flash, and indexed, before the victim can be erased.
+
+2.4 Segment table, heap and scheduler
+-------------------------------------
+
+The segment table holds 8,192 words of 39 bits in four 2048x39 macros:
+the live count in 64-byte units (23 bits) and the seal time (16 bits,
+zero when not sealed). A segment of 16,384 pages holds at most
+``16384 * 287`` units, because a page of 16,320 data bytes and 32
+records rounds up to at most 287 units, and that fits 23 bits. A
+read-modify-write pipeline forwards results between back-to-back
+operations on one entry.
+
+The heap keeps up to 255 candidates in eight levels. Levels 0 to 5 are
+flops, level 6 is in two 32x46 macros and level 7 in two 64x28 macros,
+the left and right children of one parent sharing an address. A level-6
+word adds 18 bits of subtree state: the occupancy of its two children
+and the larger child's score with its side, so a level-6 step decides
+without reading level 7 first. An operation takes one level per cycle,
+and a new one may start every second cycle. The replace step compares
+the item with both registered children and selects one of three, which
+is a one-cycle loop.
+
+3 Memories
+==========
+
+The 26 macros are listed below. Every macro has one read-write port and
+is enabled only in a cycle with an access. The macros have typical-only
+timing views, so their arcs carry a 10% derate, and every figure that
+rests on them is an estimate.
+
+============== ==================== ===== ======================= ==========
+Use            Macro                Count Size (um)               SRAM power
+============== ==================== ===== ======================= ==========
+Page frames    fakeram7_256x256     10    33.25 x 84.0            6.0 mW
+Bitmap window  fakeram_256x64       8     16.72 x 42.0            2.0 mW
+Segment table  fakeram7_2048x39     4     20.33 x 166.6           4.0 mW
+Heap level 6   fakeram_32x46        2     6.08 x 11.2             0.5 mW
+Heap level 7   fakeram7_64x28       2     14.63 x 6.0             0.5 mW
+============== ==================== ===== ======================= ==========
+
+The macros cover about 47,400 um2 and draw 94 mW at one access per
+cycle (60 + 16 + 16 + 1 + 1). fakeram7_64x28 ships no simulation model,
+so the project supplies one (tb/macros/fakeram7_64x28.sv).
+
+4 Clocks and modes
+==================
+
+The clocks and modes are given in the table below. clk_core and clk_fab
+are asynchronous.
+
+====== ============ ============ =================== =====================
+Mode   clk_core     clk_fab      Uncertainty         Case analysis
+====== ============ ============ =================== =====================
+func   952 ps       1428 ps      setup 30, hold 8 ps scan_en 0, scan_mode 0
+shift  5000 ps      5000 ps      setup 30, hold 8 ps scan_en 1, scan_mode 1
+====== ============ ============ =================== =====================
+
+Setup is timed at SS, 0.63 V, 100 C with 5% OCV, and hold there and at
+FF. The port budgets count from the mean clock arrival at the port
+registers, as listed below.
+
+============ ========= ========= ================================
+Interface    Clock     In, out   Budget left inside the block
+============ ========= ========= ================================
+put, idx     clk_core  380 ps    572 ps minus uncertainty
+page, vic    clk_core  475 ps    477 ps minus uncertainty
+axi          clk_fab   640 ps    788 ps minus uncertainty
+============ ========= ========= ================================
+
+The only crossings are the AXI4 FIFOs (Gray-coded pointers through
+two-stage synchronizers, data qualified by them) and the reset
+synchronizers.
+
+5 Resets
+========
+
+Each domain has its own reset, asserted asynchronously and released
+through a two-stage reset synchronizer. Functional flops take a
+synchronous reset from a registered copy of the synchronizer's output,
+because no ASAP7 scan flop has an asynchronous reset. The copy also ends
+the pin's asynchronous edge at one flop, so that no timing path runs
+from the reset pin into the logic cones. The synchronized reset is ORed
+into every clock-gate enable so that gated flops see it. Each port's
+``tready`` and ``tvalid`` is ANDed at the top level with the
+synchronizer's own output, so it falls when the reset pin falls. In test
+mode the registered copy is held inactive, and scan alone sets every
+register.
+
+A reset pin must stay low for at least 16 cycles of each clock. The
+longest chain that it must clear is the other domain's copy: two
+synchronizer stages in the other clock, then the two-stage reset
+synchronizer's release, the clock-gate latch and the first register
+stage behind it, which is 6 cycles of the slower clock. The minimum of
+16 leaves margin for the clock-crossing FIFO's pointer synchronizers to
+settle.
+
+6 Floorplan
+===========
+
+The die is sized from the synthesized cell area and the macro area at
+63% utilization, with an aspect ratio of about 1.7:1, the long edge
+north. All wide interfaces are on the north edge in the neighbours' pin
+order, west to east: put, idx, page, vic, axi (about 1,680 pins). Clocks,
+resets and scan are on the south edge.
+
+The bands from north to south are listed below.
+
+=============== ===================================================
+Band            Contents
+=============== ===================================================
+Interface band  port registers and skid buffers under their pins,
+                AXI4 FIFOs and clk_fab logic under the AXI4 pins
+Head band       put parser and hazard table at the west, heads
+                across the west and centre, relocator at the
+                centre-east, bitmap banks under the AXI4 pins in
+                two rotated rows of four facing one channel
+Frame row       five mirrored pairs of 256x256 macros, each pair
+                facing a 13 um channel with its read mux and steering
+Table band      segment table in two rows of two rotated macros
+                facing a channel, heap macros, heap and scheduler at
+                the east
+=============== ===================================================
+
+Signals use M1 to M7. M8 and M9 carry only power.
+
+7 Power and test
+================
+
+Every register bank has a load enable, and each unit has a root clock
+gate at the unit, so that at least 92% of the flops are behind clock
+gates. An idle head holds its aligner and CRC inputs still. In idle only
+the put parser's first stage listens for control packets.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps and an
+M8 and M9 mesh under a 50 um bump array with VDD and VSS alternating.
+Static drop is linear in current, so the required 3% at 1.25 times
+full-load power is a limit of 2.4% at the full-load workload.
+
+Full scan uses muxed-D scan flops in 32 chains, balanced within each
+clock domain and stitched by location after the first global placement.
+No chain crosses clock domains or ends on a synchronizer's first stage.
+SLVT cells are at most 28% of the cells.
