@@ -76,7 +76,9 @@ module gc_scheduler
   logic gated_clk;
   logic gate_enable;
   logic rebuild_pending_q;
-  logic rebuild_due;
+  logic rebuild_due_q;
+  logic response_scan_q;
+  logic response_check_q;
   logic pick_wanted;
   logic chosen_q;
   logic [SEG_W-1:0] chosen_seg_q;
@@ -86,7 +88,8 @@ module gc_scheduler
   logic heap_op_valid_q;
   logic rd_valid_q;
 
-  assign gate_enable = rst || rebuild_req || rebuild_due || rebuild_pending_q
+  assign gate_enable = rst || rebuild_req || rebuild_due_q || rebuild_pending_q
+                     || response_scan_q || response_check_q
                      || (rebuild_state_q != REBUILD_IDLE) || (pick_state_q != PICK_IDLE)
                      || pick_wanted || heap_op_valid_q || rd_valid_q
                      || (chosen_q && victim_ready) || victim_done || victim_abort || free_valid_q;
@@ -112,10 +115,17 @@ module gc_scheduler
   assign heap_op_accept = heap_op_valid_q && heap_op_ready;
   assign heap_op_free   = !heap_op_valid_q || heap_op_ready;
   assign since_rebuild  = now - rebuild_start_q;
-  assign rebuild_due    = (rebuild_period != 16'd0) && (since_rebuild >= rebuild_period);
+
+  // The due flag runs on the free clock, because it wakes the unit
+  always_ff @(posedge clk) begin
+    if (rst)
+      rebuild_due_q <= 1'b0;
+    else
+      rebuild_due_q <= (rebuild_period != 16'd0) && (since_rebuild >= rebuild_period);
+  end
 
   // A rebuild waits for a victim check in flight, so the checked victim is excluded
-  assign rebuild_begin = (rebuild_pending_q || rebuild_due) && (rebuild_state_q == REBUILD_IDLE)
+  assign rebuild_begin = (rebuild_pending_q || rebuild_due_q) && (rebuild_state_q == REBUILD_IDLE)
                        && (pick_state_q == PICK_IDLE) && heap_op_free;
 
   always_ff @(posedge gated_clk) begin
@@ -210,7 +220,6 @@ module gc_scheduler
 
   logic                scanning;
   logic [7:0]          utilization;
-  logic [TIME_W-1:0]   age;
   logic                score_valid_q;
   logic                score_sealed_q;
   logic [7:0]          score_benefit_q;
@@ -221,27 +230,54 @@ module gc_scheduler
 
   assign scanning    = (rebuild_state_q == REBUILD_SCAN);
   assign utilization = rd_units[22] ? 8'd255 : rd_units[21:14];
-  assign age         = now - rd_time;
+
+  // Response capture, ahead of the table lookup and the compares
+  logic                response_sealed_q;
+  logic [7:0]          response_utilization_q;
+  logic [TIME_W-1:0]   response_now_q;
+  logic [TIME_W-1:0]   response_time_q;
+  logic [TIME_W-1:0]   response_age;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      response_scan_q  <= 1'b0;
+      response_check_q <= 1'b0;
+    end else begin
+      response_scan_q  <= rd_resp && scanning;
+      response_check_q <= rd_resp && (pick_state_q == PICK_CHECK);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rd_resp) begin
+      response_sealed_q      <= (rd_time != '0);
+      response_utilization_q <= utilization;
+      response_now_q         <= now;
+      response_time_q        <= rd_time;
+    end
+  end
+
+  assign response_age = response_now_q - response_time_q;
 
   always_ff @(posedge gated_clk) begin
     if (rst)
       score_valid_q <= 1'b0;
     else
-      score_valid_q <= rd_resp && scanning;
+      score_valid_q <= response_scan_q;
   end
 
   always_ff @(posedge gated_clk) begin
     if (rebuild_begin)
       scan_response_seg_q <= '0;
-    else if (rd_resp && scanning)
+    else if (response_scan_q)
       scan_response_seg_q <= scan_response_seg_q + 1'b1;
   end
 
   always_ff @(posedge gated_clk) begin
-    if (rd_resp && scanning) begin
-      score_sealed_q  <= (rd_time != '0);
-      score_benefit_q <= BENEFIT_TABLE[utilization];
-      score_age_q     <= (age > 16'd127) ? 7'd127 : age[6:0];
+    if (response_scan_q) begin
+      score_sealed_q  <= response_sealed_q;
+      score_benefit_q <= BENEFIT_TABLE[response_utilization_q];
+      score_age_q     <= (response_age > 16'd127) ? 7'd127 : response_age[6:0];
       score_seg_q     <= scan_response_seg_q;
     end
   end
@@ -336,13 +372,13 @@ module gc_scheduler
 
   // Victims are chosen only between rebuilds
   assign pick_wanted = gc_enable && heap_top_valid && !chosen_q && (pick_state_q == PICK_IDLE)
-                     && (rebuild_state_q == REBUILD_IDLE) && !rebuild_pending_q && !rebuild_due;
+                     && (rebuild_state_q == REBUILD_IDLE) && !rebuild_pending_q && !rebuild_due_q;
   assign popped      = (pick_state_q == PICK_POP) && heap_op_accept;
   assign check_issue = popped && heap_top_valid;
   assign handover    = chosen_q && victim_ready;
 
   // Still sealed, and sealed no later than the rebuild's start
-  assign keep_victim = (rd_time != '0) && ((now - rd_time) >= since_rebuild);
+  assign keep_victim = response_sealed_q && (response_age >= response_now_q - rebuild_start_q);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -351,7 +387,7 @@ module gc_scheduler
       case (pick_state_q)
         PICK_IDLE:  if (pop_issue) pick_state_q <= PICK_POP;
         PICK_POP:   if (popped) pick_state_q <= heap_top_valid ? PICK_CHECK : PICK_IDLE;
-        PICK_CHECK: if (rd_resp) pick_state_q <= PICK_IDLE;
+        PICK_CHECK: if (response_check_q) pick_state_q <= PICK_IDLE;
         default:    pick_state_q <= PICK_IDLE;
       endcase
     end
@@ -365,14 +401,14 @@ module gc_scheduler
   always_ff @(posedge gated_clk) begin
     if (rst)
       chosen_q <= 1'b0;
-    else if (pick_state_q == PICK_CHECK && rd_resp && keep_victim)
+    else if (response_check_q && keep_victim)
       chosen_q <= 1'b1;
     else if (handover)
       chosen_q <= 1'b0;
   end
 
   always_ff @(posedge gated_clk) begin
-    if (pick_state_q == PICK_CHECK && rd_resp && keep_victim) begin
+    if (response_check_q && keep_victim) begin
       chosen_seg_q   <= rd_seg_q;
       chosen_score_q <= popped_score_q;
     end

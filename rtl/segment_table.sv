@@ -213,6 +213,13 @@ module segment_table
     logic [WORD_W-1:0] word;
   } result_t;
 
+  typedef struct packed {
+    logic add;
+    logic sub;
+    logic seal;
+    logic load;
+  } kind_t;
+
   logic       issue_valid_q;
   operation_t issue_op_q;
   logic       read_stage_valid_q;
@@ -220,14 +227,13 @@ module segment_table
   operation_t read_stage_op_q;
   logic       modify_valid_q;
   operation_t modify_op_q;
-  logic [2:0] modify_forward_q;
+  logic       modify_forward_q;
+  kind_t      modify_kind_q;
   logic [WORD_W-1:0] modify_data_q;
   logic       write_valid_q;
   result_t    write_q;
   logic       history1_valid_q;
   result_t    history1_q;
-  logic       history2_valid_q;
-  logic [WORD_W-1:0] history2_word_q;
 
   logic issue_stall;
   logic issue_free;
@@ -235,43 +241,61 @@ module segment_table
   logic issue_needs_base;
   logic read_stage_writes;
   logic modify_writes;
+  logic issue_moves;
 
   assign read_stage_writes = read_stage_valid_q && (read_stage_op_q.kind != KIND_READ);
   assign modify_writes     = modify_valid_q && (modify_op_q.kind != KIND_READ);
 
+  // Matches of the issue entry with the writes ahead of it, taken when the
+  // entry is loaded and shifted while it waits
+  logic hit_read_q;
+  logic hit_modify_q;
+  logic hit_write_q;
+  logic bank_write_q;
+
   // The base comes from the macro only when no write to the entry is in flight
   assign issue_needs_base = (issue_op_q.kind == ST_ADD) || (issue_op_q.kind == ST_SUB)
                           || (issue_op_q.kind == ST_SEAL) || (issue_op_q.kind == KIND_READ);
-  assign issue_sram_read  = issue_needs_base
-                          && !(read_stage_writes && read_stage_op_q.seg == issue_op_q.seg)
-                          && !(modify_writes && modify_op_q.seg == issue_op_q.seg)
-                          && !(write_valid_q && write_q.seg == issue_op_q.seg);
+  assign issue_sram_read  = issue_needs_base && !hit_read_q && !hit_modify_q && !hit_write_q;
 
   // A read must wait while its bank takes a write
-  assign issue_stall = issue_valid_q && issue_sram_read && write_valid_q
-                     && (write_q.seg[1:0] == issue_op_q.seg[1:0]);
+  assign issue_stall = issue_valid_q && issue_sram_read && bank_write_q;
   assign issue_free  = !issue_valid_q || !issue_stall;
+  assign issue_moves = issue_valid_q && !issue_stall;
 
-  // Fixed priority grant
+  // Fixed priority, chosen without regard to the stall
+  logic [SOURCES-1:0] pick;
+
   always_comb begin
-    grant = '0;
-    if (issue_free && !init_busy_q) begin
-      for (int source = SOURCES - 1; source >= 0; source--) begin
-        if (hold_valid[source]) begin
-          grant = '0;
-          grant[source] = 1'b1;
-        end
+    pick = '0;
+    for (int source = SOURCES - 1; source >= 0; source--) begin
+      if (hold_valid[source]) begin
+        pick = '0;
+        pick[source] = 1'b1;
       end
     end
+  end
+
+  assign grant = (issue_free && !init_busy_q) ? pick : '0;
+
+  // Matches with the stages ahead per source, in parallel with the pick
+  logic [SOURCES-1:0] issue_match;
+  logic [SOURCES-1:0] read_match;
+  logic [SOURCES-1:0] modify_match;
+
+  for (genvar source = 0; source < SOURCES; source++) begin : g_match
+    assign issue_match[source]  = (hold_op[source].seg == issue_op_q.seg);
+    assign read_match[source]   = (hold_op[source].seg == read_stage_op_q.seg);
+    assign modify_match[source] = (hold_op[source].seg == modify_op_q.seg);
   end
 
   operation_t grant_op;
 
   always_comb begin
-    grant_op = hold_op[0];
-    for (int source = 1; source < SOURCES; source++) begin
-      if (grant[source])
-        grant_op = hold_op[source];
+    grant_op = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      if (pick[source])
+        grant_op |= hold_op[source];
     end
   end
 
@@ -288,10 +312,21 @@ module segment_table
       issue_op_q <= grant_op;
   end
 
-  // Read stage
-  logic issue_moves;
+  always_ff @(posedge gated_clk) begin
+    if (grant != '0) begin
+      hit_read_q   <= issue_moves && (issue_op_q.kind != KIND_READ) && ((pick & issue_match) != '0);
+      hit_modify_q <= read_stage_writes && ((pick & read_match) != '0);
+      hit_write_q  <= modify_writes && ((pick & modify_match) != '0);
+      bank_write_q <= modify_writes && (modify_op_q.seg[1:0] == grant_op.seg[1:0]);
+    end else if (issue_valid_q) begin
+      hit_read_q   <= 1'b0;
+      hit_modify_q <= hit_read_q;
+      hit_write_q  <= hit_modify_q;
+      bank_write_q <= modify_writes && (modify_op_q.seg[1:0] == issue_op_q.seg[1:0]);
+    end
+  end
 
-  assign issue_moves = issue_valid_q && !issue_stall;
+  // Read stage
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -311,9 +346,23 @@ module segment_table
   // Capture the bank's read data and find the writes still in flight
   logic [3:0][WORD_W-1:0] bank_rdata;
 
+  // Older writes are folded in here, so the modify stage picks between the
+  // newest write and this register alone
+  logic forward_write;
+  logic forward_history;
+
+  assign forward_write   = write_valid_q && (write_q.seg == read_stage_op_q.seg);
+  assign forward_history = history1_valid_q && (history1_q.seg == read_stage_op_q.seg);
+
   always_ff @(posedge gated_clk) begin
-    if (read_stage_sram_q)
-      modify_data_q <= bank_rdata[read_stage_op_q.seg[1:0]];
+    if (read_stage_sram_q || forward_write || forward_history) begin
+      if (forward_write)
+        modify_data_q <= write_q.word;
+      else if (forward_history)
+        modify_data_q <= history1_q.word;
+      else
+        modify_data_q <= bank_rdata[read_stage_op_q.seg[1:0]];
+    end
   end
 
   always_ff @(posedge gated_clk) begin
@@ -325,10 +374,12 @@ module segment_table
 
   always_ff @(posedge gated_clk) begin
     if (read_stage_valid_q) begin
-      modify_op_q         <= read_stage_op_q;
-      modify_forward_q[0] <= modify_writes && (modify_op_q.seg == read_stage_op_q.seg);
-      modify_forward_q[1] <= write_valid_q && (write_q.seg == read_stage_op_q.seg);
-      modify_forward_q[2] <= history1_valid_q && (history1_q.seg == read_stage_op_q.seg);
+      modify_op_q      <= read_stage_op_q;
+      modify_forward_q <= modify_writes && (modify_op_q.seg == read_stage_op_q.seg);
+      modify_kind_q    <= '{add:  read_stage_op_q.kind == ST_ADD,
+                            sub:  read_stage_op_q.kind == ST_SUB,
+                            seal: read_stage_op_q.kind == ST_SEAL,
+                            load: read_stage_op_q.kind == ST_LOAD};
     end
   end
 
@@ -336,32 +387,26 @@ module segment_table
   logic [WORD_W-1:0]  base;
   logic [UNITS_W-1:0] base_units;
   logic [TIME_W-1:0]  base_time;
+  logic [UNITS_W-1:0] sum;
   logic [UNITS_W:0]   difference;
   logic [WORD_W-1:0]  result;
 
-  always_comb begin
-    if (modify_forward_q[0])
-      base = write_q.word;
-    else if (modify_forward_q[1])
-      base = history1_q.word;
-    else if (modify_forward_q[2])
-      base = history2_word_q;
-    else
-      base = modify_data_q;
-  end
-
+  assign base       = modify_forward_q ? write_q.word : modify_data_q;
   assign base_units = base[UNITS_W-1:0];
   assign base_time  = base[WORD_W-1:UNITS_W];
+  assign sum        = base_units + modify_op_q.units;
   assign difference = {1'b0, base_units} - {1'b0, modify_op_q.units};
 
   always_comb begin
-    case (modify_op_q.kind)
-      ST_ADD:  result = {base_time, base_units + modify_op_q.units};
-      ST_SUB:  result = {base_time, difference[UNITS_W] ? UNITS_W'(0) : difference[UNITS_W-1:0]};
-      ST_SEAL: result = {modify_op_q.time_stamp, base_units};
-      ST_LOAD: result = {modify_op_q.time_stamp, modify_op_q.units};
-      default: result = '0;
-    endcase
+    result = '0;
+    if (modify_kind_q.add)
+      result = {base_time, sum};
+    if (modify_kind_q.sub)
+      result = {base_time, difference[UNITS_W] ? UNITS_W'(0) : difference[UNITS_W-1:0]};
+    if (modify_kind_q.seal)
+      result = {modify_op_q.time_stamp, base_units};
+    if (modify_kind_q.load)
+      result = {modify_op_q.time_stamp, modify_op_q.units};
   end
 
   // Write stage and the two older writes kept for forwarding
@@ -369,11 +414,9 @@ module segment_table
     if (rst) begin
       write_valid_q    <= 1'b0;
       history1_valid_q <= 1'b0;
-      history2_valid_q <= 1'b0;
     end else begin
       write_valid_q    <= modify_writes;
       history1_valid_q <= write_valid_q;
-      history2_valid_q <= history1_valid_q;
     end
   end
 
@@ -382,8 +425,6 @@ module segment_table
       write_q <= '{seg: modify_op_q.seg, word: result};
     if (write_valid_q)
       history1_q <= write_q;
-    if (history1_valid_q)
-      history2_word_q <= history1_q.word;
   end
 
   // Read response
@@ -410,7 +451,7 @@ module segment_table
   assign rd_time  = response_q ? response_time_q : '0;
 
   assign pipeline_busy = issue_valid_q || read_stage_valid_q || modify_valid_q || write_valid_q
-                       || history1_valid_q || history2_valid_q || response_q;
+                       || history1_valid_q || response_q;
 
   // ================================================================
   // Banks: segment bits 1:0 pick the bank, so a scan visits all four

@@ -124,6 +124,8 @@ module victim_heap
   logic [4:0]              step_index        [6];
   logic                    next_valid        [6];
   logic [5:0]              next_index        [6];
+  logic [31:0]             step_select       [6];
+  logic [63:0]             next_select       [6];
   logic [SCORE_W-1:0]      next_score        [6];
   logic [SEG_W-1:0]        next_seg          [6];
   logic                    vacancy_update    [6];
@@ -137,24 +139,28 @@ module victim_heap
   logic [1:0][SEG_W-1:0]   child_seg         [6];
   logic                    child_vacant      [6];
   logic [5:0]              stage_busy;
+  logic [5:0]              store_busy;
   logic [1:0]              level5_wait_q;
 
   for (genvar level = 0; level < 6; level++) begin : g_level
     localparam int INDEX_W = (level > 0) ? level : 1;
-    localparam int PAIR_W  = (level > 1) ? level - 1 : 1;
+    localparam int NODES   = 1 << level;
+    localparam int PAIRS   = (level > 1) ? NODES / 2 : 1;
 
     logic               valid_q;
     logic               push_q;
     logic               full_q;
     logic [INDEX_W-1:0] index_q;
+    logic [NODES-1:0]   select_q;
     logic [SCORE_W-1:0] score_q;
     logic [SEG_W-1:0]   seg_q;
     logic               load;
 
     // Stage register
     if (level == 0) begin : g_launch
-      assign load    = accept;
-      assign index_q = 1'b0;
+      assign load     = accept;
+      assign index_q  = 1'b0;
+      assign select_q = 1'b1;
 
       always_ff @(posedge gated_clk) begin
         if (load) begin
@@ -178,7 +184,8 @@ module victim_heap
         if (load) begin
           push_q  <= step_push[level-1];
           full_q  <= step_full[level-1];
-          index_q <= next_index[level-1][level-1:0];
+          index_q  <= next_index[level-1][level-1:0];
+          select_q <= next_select[level-1][NODES-1:0];
           score_q <= next_score[level-1];
           seg_q   <= next_seg[level-1];
         end
@@ -198,7 +205,8 @@ module victim_heap
         if (load) begin
           push_q  <= step_push[level-1];
           full_q  <= step_full[level-1];
-          index_q <= next_index[level-1][level-1:0];
+          index_q  <= next_index[level-1][level-1:0];
+          select_q <= next_select[level-1][NODES-1:0];
           score_q <= next_score[level-1];
           seg_q   <= next_seg[level-1];
         end
@@ -218,6 +226,7 @@ module victim_heap
     assign step_push[level]  = push_q;
     assign step_full[level]  = full_q;
     assign step_index[level] = 5'(index_q);
+    assign step_select[level] = 32'(select_q);
 
     // Children come from the level below, level 5 from the macros
     if (level < 5) begin : g_children
@@ -232,8 +241,11 @@ module victim_heap
       assign stage_busy[level] = valid_q;
     end
 
+    // Level 5 steps in the cycle before level 4 reads it again, so its late
+    // store is bypassed into that read
     victim_heap_level #(
-      .LEVEL (level)
+      .LEVEL       (level),
+      .PAIR_BYPASS (level == 5)
     ) u_level (
       .clk               (gated_clk),
       .rst               (rst),
@@ -242,6 +254,7 @@ module victim_heap
       .step_push         (push_q),
       .step_full         (full_q),
       .step_index        (index_q),
+      .step_select       (select_q),
       .step_score        (score_q),
       .step_seg          (seg_q),
       .child_score       (child_score[level]),
@@ -249,22 +262,24 @@ module victim_heap
       .left_vacant       (child_vacant[level]),
       .next_valid        (next_valid[level]),
       .next_index        (next_index[level][level:0]),
+      .next_select       (next_select[level][2*NODES-1:0]),
       .next_score        (next_score[level]),
       .next_seg          (next_seg[level]),
-      .vacancy_update    (vacancy_update[level]),
-      .vacancy_increment (vacancy_increment[level]),
-      .pair_index        ((level > 1) ? PAIR_W'(step_index[level-1]) : PAIR_W'(0)),
+      .vacancy_update_q    (vacancy_update[level]),
+      .vacancy_increment_q (vacancy_increment[level]),
+      .store_busy        (store_busy[level]),
+      .pair_select       ((level > 0) ? PAIRS'(step_select[(level > 0) ? level-1 : 0]) : PAIRS'(0)),
       .pair_occupied     (pair_occupied[level]),
       .pair_score        (pair_score[level]),
       .pair_seg          (pair_seg[level]),
       .left_pair_vacant  (pair_vacant[level]),
       .parent_update     ((level > 0) ? vacancy_update[(level > 0) ? level-1 : 0] : 1'b0),
-      .parent_increment  ((level > 0) ? vacancy_increment[(level > 0) ? level-1 : 0] : 1'b0),
-      .parent_index      ((level > 0) ? INDEX_W'(next_index[(level > 0) ? level-1 : 0]) : INDEX_W'(0))
+      .parent_increment  ((level > 0) ? vacancy_increment[(level > 0) ? level-1 : 0] : 1'b0)
     );
 
     if (level < 5) begin : g_index_pad
-      assign next_index[level][5:level+1] = '0;
+      assign next_index[level][5:level+1]   = '0;
+      assign next_select[level][63:2*NODES] = '0;
     end
   end
 
@@ -306,13 +321,22 @@ module victim_heap
   logic [5:0]         write7_address_q;
   logic [ENTRY_W-1:0] write7_data_q;
 
+  // Node match of the pending write, taken a cycle ahead of the step
+  logic [1:0] level6_match_q;
+  logic [5:0] level6_index_q;
+
   for (genvar side = 0; side < 2; side++) begin : g_level5_child
     logic [5:0]         node;
     logic               forward;
     logic [ENTRY_W-1:0] word;
 
     assign node    = {step_index[5], 1'(side)};
-    assign forward = write6_q && (write6_side_q == 1'(side)) && (write6_address_q == step_index[5]);
+    assign forward = write6_q && level6_match_q[side];
+
+    always_ff @(posedge gated_clk) begin
+      if (level5_wait_q[1])
+        level6_match_q[side] <= (level6_index_q == node);
+    end
     assign word    = forward ? write6_data_q : level6_word_q[side];
 
     assign child_occupied[side] = occupied6_q[node];
@@ -331,10 +355,10 @@ module victim_heap
   logic               level6_valid_q;
   logic               level6_push_q;
   logic               level6_full_q;
-  logic [5:0]         level6_index_q;
   logic [SCORE_W-1:0] level6_score_q;
   logic [SEG_W-1:0]   level6_seg_q;
   logic               level6_occupied_q;
+  logic [63:0]        level6_select_q;
   logic [ENTRY_W-1:0] level6_entry_q;
   logic [1:0]         level6_wait_q;
 
@@ -343,6 +367,7 @@ module victim_heap
       level6_push_q     <= step_push[5];
       level6_full_q     <= step_full[5];
       level6_index_q    <= next_index[5];
+      level6_select_q   <= next_select[5];
       level6_score_q    <= next_score[5];
       level6_seg_q      <= next_seg[5];
       level6_occupied_q <= child_occupied[next_index[5][0]];
@@ -369,8 +394,18 @@ module victim_heap
   // A push that fills an empty level-6 node needs no leaves
   assign leaves_needed = level6_wait_q[0] && (!level6_push_q || level6_occupied_q);
 
+  logic [1:0] leaf_present;
+
+  always_comb begin
+    leaf_present = '0;
+    for (int node = 0; node < 64; node++) begin
+      if (level6_select_q[node])
+        leaf_present |= occupied7_q[2*node +: 2];
+    end
+  end
+
   for (genvar side = 0; side < 2; side++) begin : g_level7_read
-    assign level7_read[side] = leaves_needed && occupied7_q[{level6_index_q, 1'(side)}];
+    assign level7_read[side] = leaves_needed && leaf_present[side];
 
     always_ff @(posedge gated_clk) begin
       if (level7_read_wait_q[side])
@@ -393,8 +428,16 @@ module victim_heap
   logic [1:0][SCORE_W-1:0] leaf_score;
   logic [1:0][SEG_W-1:0]   leaf_seg;
 
+  // Leaf occupancy is read a cycle before the step, no leaf changes in between
+  logic [1:0] leaf_occupied_q;
+
   for (genvar side = 0; side < 2; side++) begin : g_leaf
-    assign leaf_occupied[side] = occupied7_q[{level6_index_q, 1'(side)}];
+    always_ff @(posedge gated_clk) begin
+      if (level6_wait_q[1])
+        leaf_occupied_q[side] <= leaf_present[side];
+    end
+
+    assign leaf_occupied[side] = leaf_occupied_q[side];
     assign leaf_score[side]    = leaf_occupied[side] ? level7_word_q[side][ENTRY_W-1:SEG_W] : SCORE_W'(0);
     assign leaf_seg[side]      = level7_word_q[side][SEG_W-1:0];
   end
@@ -488,10 +531,12 @@ module victim_heap
       occupied6_q <= '0;
       occupied7_q <= '0;
     end else begin
-      if (set6)
-        occupied6_q[level6_index_q] <= set6_value;
-      if (set7)
-        occupied7_q[{level6_index_q, set7_side}] <= set7_value;
+      for (int node = 0; node < 64; node++) begin
+        if (set6 && level6_select_q[node])
+          occupied6_q[node] <= set6_value;
+        if (set7 && level6_select_q[node])
+          occupied7_q[{6'(node), set7_side}] <= set7_value;
+      end
     end
   end
 
@@ -556,7 +601,7 @@ module victim_heap
   // Status
   // ================================================================
 
-  assign pipeline_busy = (stage_busy != '0) || (level6_wait_q != 2'b00)
+  assign pipeline_busy = (stage_busy != '0) || (store_busy != '0) || (level6_wait_q != 2'b00)
                        || level6_valid_q || write6_q || write7_q;
 
   assign top_valid = pair_occupied[0][0];
