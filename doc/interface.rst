@@ -245,7 +245,8 @@ Addr   Name         Acc Fields
                         busy [16], victim segment [44:32]
 0x11   COUNTERS     RO  unknown [15:0], malformed [31:16], grant overflow
                         [47:32], each saturating
-0x12   VICTIM       RO  pages processed [14:0], victim errors [31:16]
+0x12   VICTIM       RO  pages processed [14:0], victim error notices
+                        since reset [31:16], saturating
 ====== ============ === ====================================================
 
 4 Operation

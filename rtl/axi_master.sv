@@ -142,7 +142,7 @@ module axi_master
   logic         command_push;
   logic [1:0]   command_level;
   logic         command_pop;
-  logic [40:0]  command_data;
+  logic [26:0]  command_data;
   logic         data_push;
   logic [256:0] data_entry;
   logic [2:0]   data_level;
@@ -154,14 +154,14 @@ module axi_master
   logic         response_head;
 
   axi_master_fifo #(
-    .WIDTH (41),
+    .WIDTH (27),
     .DEPTH (2)
   ) u_command_fifo (
     .write_clk      (core_clk),
     .write_clk_free (clk_core),
     .write_rst      (core_fifo_rst),
     .write_push     (command_push),
-    .write_data     ({win_write, win_addr}),
+    .write_data     ({win_write, win_addr[39:14]}),
     .write_level    (command_level),
     .read_clk       (fab_clk),
     .read_clk_free  (clk_fab),
@@ -282,8 +282,10 @@ module axi_master
     end
   end
 
+  // Loaded in every read cycle to keep the wide enable off the pop path.
+  // load_valid marks the cycles that carry a line.
   always_ff @(posedge core_clk) begin
-    if (data_pop) begin
+    if (core_state == A_READ) begin
       load_line <= line_count;
       load_data <= data_head[255:0];
     end
@@ -300,10 +302,10 @@ module axi_master
   logic        fab_write;
   logic        fab_drain;
   logic        discard;
-  logic [39:0] fab_base;
+  logic [25:0] fab_base;
   logic [5:0]  issued;
   logic [5:0]  completed;
-  logic [39:0] address;
+  logic [30:0] address;
   logic        address_ready;
   logic        address_handshake;
   logic        can_issue;
@@ -364,7 +366,7 @@ module axi_master
     end else begin
       if (command_pop) begin
         fab_busy   <= 1'b1;
-        fab_write  <= command_data[40];
+        fab_write  <= command_data[26];
         issued     <= 6'd0;
         completed  <= 6'd0;
         write_sent <= 6'd0;
@@ -418,15 +420,16 @@ module axi_master
 
   always_ff @(posedge fab_clk) begin
     if (command_pop)
-      fab_base <= command_data[39:0];
+      fab_base <= command_data[25:0];
   end
 
-  // Reset because it drives the address ports directly
+  // Windows are 16 KiB aligned, so a burst address needs no adder. Reset
+  // because it drives the address ports directly.
   always_ff @(posedge fab_clk) begin
     if (fab_rst)
       address <= '0;
     else if (can_issue)
-      address <= fab_base + {26'd0, issued[4:0], 9'd0};
+      address <= {fab_base, issued[4:0]};
   end
 
   // ================================================================
@@ -434,7 +437,7 @@ module axi_master
   // ================================================================
 
   assign axi_awid    = 4'd0;
-  assign axi_awaddr  = address;
+  assign axi_awaddr  = {address, 9'd0};
   assign axi_awlen   = 8'd15;
   assign axi_awsize  = 3'd5;
   assign axi_awburst = 2'b01;
@@ -448,7 +451,7 @@ module axi_master
   assign axi_bready = ~fab_rst;
 
   assign axi_arid    = 4'd0;
-  assign axi_araddr  = address;
+  assign axi_araddr  = {address, 9'd0};
   assign axi_arlen   = 8'd15;
   assign axi_arsize  = 3'd5;
   assign axi_arburst = 2'b01;

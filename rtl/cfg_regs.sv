@@ -58,7 +58,8 @@ module cfg_regs
   input  logic [7:0]           stat_heap_count,
   input  logic                 stat_victim_busy,
   input  logic [SEG_W-1:0]     stat_victim_seg,
-  input  logic [14:0]          stat_victim_pages
+  input  logic [14:0]          stat_victim_pages,
+  input  logic [15:0]          stat_victim_errors
 );
 
   localparam logic [3:0] GRANTS_FULL = 4'(GRANT_ENTRIES);
@@ -311,7 +312,6 @@ module cfg_regs
   logic [15:0] unknown_count;
   logic [15:0] malformed_count;
   logic [15:0] overflow_count;
-  logic [15:0] victim_error_count;
   logic        victim_answer;
 
   assign victim_answer = accept & (opcode == OP_VIC_ANS);
@@ -321,7 +321,6 @@ module cfg_regs
       unknown_count      <= '0;
       malformed_count    <= '0;
       overflow_count     <= '0;
-      victim_error_count <= '0;
     end else begin
       if (count_unknown && (unknown_count != 16'hFFFF))
         unknown_count <= unknown_count + 16'd1;
@@ -329,9 +328,6 @@ module cfg_regs
         malformed_count <= malformed_count + 16'd1;
       if (grant_discard && (overflow_count != 16'hFFFF))
         overflow_count <= overflow_count + 16'd1;
-      // Every victim error holds the relocator until exactly one answer
-      if (victim_answer && (victim_error_count != 16'hFFFF))
-        victim_error_count <= victim_error_count + 16'd1;
     end
   end
 
@@ -360,7 +356,7 @@ module cfg_regs
       REG_COUNTERS  : read_value[47:0]  = {overflow_count, malformed_count, unknown_count};
       REG_VICTIM    : begin
         read_value[14:0]  = stat_victim_pages;
-        read_value[31:16] = victim_error_count;
+        read_value[31:16] = stat_victim_errors;
       end
       default       : ;
     endcase

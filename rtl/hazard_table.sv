@@ -19,7 +19,9 @@ module hazard_table
   output logic             match_hit,
 
   input  logic             rel_valid,
-  input  logic [TAG_W-1:0] rel_tag
+  input  logic [TAG_W-1:0] rel_tag,
+
+  output logic [HAZARD_ENTRIES-1:0] valid_mask
 );
 
   localparam int ENTRIES = HAZARD_ENTRIES;
@@ -83,6 +85,8 @@ module hazard_table
         entry_key[index] <= wr_key;
     end
   end
+
+  assign valid_mask = entry_valid;
 
   // ================================================================
   // Match

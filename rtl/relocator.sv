@@ -35,6 +35,9 @@ module relocator
   output logic                 hz_match_valid,
   output logic [KEY_W-1:0]     hz_match_key,
   input  logic                 hz_match_hit,
+  input  logic [HAZARD_ENTRIES-1:0] hz_valid_mask,
+  input  logic                 hz_rel_valid,
+  input  logic [TAG_W-1:0]     hz_rel_tag,
   output logic                 bm_lookup_valid,
   output logic [16:0]          bm_lookup_granule,
   input  logic                 bm_lookup_bit,
@@ -76,7 +79,8 @@ module relocator
   // Status
   output logic                 stat_victim_busy,
   output logic [SEG_W-1:0]     stat_victim_seg,
-  output logic [14:0]          stat_victim_pages
+  output logic [14:0]          stat_victim_pages,
+  output logic [15:0]          stat_victim_errors
 );
 
   localparam int BEAT_DEPTH   = 4;
@@ -100,6 +104,7 @@ module relocator
   localparam logic [3:0] C_RETRY      = 4'd9;
   localparam logic [3:0] C_AXI_ERROR  = 4'd10;
   localparam logic [3:0] C_DONE       = 4'd11;
+  localparam logic [3:0] C_HAZARD     = 4'd12;
 
   // Error sources
   localparam logic [1:0] E_CRC   = 2'd0;
@@ -126,7 +131,7 @@ module relocator
   logic               op_write;
   logic               op_half;
   logic               op_error;
-  logic [39:0]        window_address;
+  logic [25:0]        window_address;
   logic               done_pulse;
   logic               abort_pulse;
   logic               flush;
@@ -137,7 +142,6 @@ module relocator
   logic               err_wait;
   logic [1:0]         err_source;
   logic               abort_pending;
-  logic               crc_freeze;
   logic               crc_request;
   logic [PAGE_W-1:0]  crc_page;
   logic               pend_err;
@@ -206,7 +210,8 @@ module relocator
   logic              q_valid;
   logic              out_valid;
   logic              out_hold;
-  logic              out_load;
+  logic              out_pop;
+  logic              out_fill;
   logic              out_xfer;
 
   // ================================================================
@@ -228,6 +233,13 @@ module relocator
   // ================================================================
   // Port registers and skid buffer
   // ================================================================
+
+  // Length facts of a word: zero, bad length, record words
+  function automatic logic [11:0] word_facts(input logic [63:0] word);
+    logic bad;
+    bad = (word[12:0] > 13'd4096);
+    return {word == '0, bad, record_words(bad ? 13'd0 : word[12:0])};
+  endfunction
 
   assign vic_tready      = skid_ready & ~rst;
   assign vic_push        = vic_tvalid & vic_tready;
@@ -253,7 +265,7 @@ module relocator
       if (p_take)
         skid_read_index <= ~skid_read_index;
       skid_count <= skid_count_next;
-      skid_ready <= (skid_count_next != 2'd2) & ~vic_stop;
+      skid_ready <= (p_take | ((skid_count == 2'd0) | ((skid_count == 2'd1) & ~vic_push))) & ~vic_stop;
     end
   end
 
@@ -265,6 +277,17 @@ module relocator
 
   assign skid_page_end = skid_last[skid_read_index] | (in_beat == 9'd511);
   assign p_take        = (skid_count != 2'd0) & (~p_valid | p_done);
+
+  logic [11:0] p_facts [4];
+  logic [9:0]  p_rest;
+
+  always_ff @(posedge gated_clk) begin
+    if (p_take) begin
+      for (int word = 0; word < 4; word++)
+        p_facts[word] <= word_facts(skid_data[skid_read_index][64*word +: 64]);
+      p_rest <= 10'(word_facts(skid_data[skid_read_index][63:0]) - 12'd1);
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (p_take) begin
@@ -301,8 +324,16 @@ module relocator
   logic [2:0]  avail;
   logic        at_header;
   logic [63:0] key_word;
-  logic        key_zero;
+  logic [63:0] next_word;
+  logic        split_header;
+  logic        split_cut;
+  logic        last_word;
+  logic        header_void;
+  logic        header_wait;
   logic [63:0] len_word;
+  logic [11:0] next_facts;
+  logic [11:0] len_facts;
+  logic        len_zero;
   logic [12:0] len_raw;
   logic        len_bad;
   logic [12:0] len_value;
@@ -322,28 +353,49 @@ module relocator
   end
 
   assign slot_beat = (p_beat[8:1] == 8'hFF);
-  assign ptr       = p_fill ? 2'd0 : p_ptr;
+  // The pointer is zero whenever a filler run is on
+  assign ptr       = p_ptr;
   assign avail     = 3'd4 - {1'b0, ptr};
   assign at_header = (p_mode == M_HEADER) & ~p_fill;
   assign key_word  = p_word[ptr];
-  assign key_zero  = (key_word == '0);
 
-  // Length word: next word of a new record, or word 0 after a split header
+  // A header in the last word of a beat takes its length word from the next
+  // beat, which waits in the skid buffer. Only a page cut short by tlast
+  // leaves it unknown, and such a record is lost to the truncation anyway.
+  assign next_word    = skid_data[skid_read_index][63:0];
+  assign split_header = at_header & (ptr == 2'd3);
+  assign split_cut    = split_header & p_end;
+  assign last_word    = split_header & (p_beat == 9'd509);
+
+  assign next_facts = word_facts(next_word);
+
   always_comb begin
-    if (p_fill)
-      len_word = '0;
-    else if (at_header)
-      len_word = p_word[ptr + 2'd1];
-    else
-      len_word = p_word[0];
+    if (p_fill) begin
+      len_word  = '0;
+      len_facts = word_facts('0);
+    end else if (split_header) begin
+      len_word  = next_word;
+      len_facts = next_facts;
+    end else if (at_header) begin
+      len_word  = p_word[ptr + 2'd1];
+      len_facts = p_facts[ptr + 2'd1];
+    end else begin
+      len_word  = p_word[0];
+      len_facts = p_facts[0];
+    end
   end
 
+  // Word 2039 and a zero word 1 end the records of the page
+  assign header_void = last_word | (~split_cut & len_zero);
+  assign header_wait = split_header & ~last_word & ~p_end & (skid_count == 2'd0);
+
+  assign len_zero        = len_facts[11];
+  assign len_bad         = len_facts[10];
+  assign total_words     = len_facts[9:0];
   assign len_raw         = len_word[12:0];
-  assign len_bad         = (len_raw > 13'd4096);
   assign len_value       = len_bad ? 13'd0 : len_raw;
-  assign total_words     = 10'd3 + len_value[12:3] + {9'd0, |len_value[2:0]};
-  assign len_here        = at_header ? (ptr != 2'd3) : ~rec_len_known;
-  assign len_known_after = at_header ? (ptr != 2'd3) : 1'b1;
+  assign len_here        = at_header ? ~split_cut : ~rec_len_known;
+  assign len_known_after = ~(at_header & split_cut);
 
   always_comb begin
     if (at_header)
@@ -351,7 +403,7 @@ module relocator
     else if (rec_len_known)
       rem_here = rec_rem;
     else
-      rem_here = total_words - 10'd1;
+      rem_here = p_fill ? 10'd2 : p_rest;
   end
 
   assign rec_ends      = len_known_after & (rem_here <= {7'd0, avail});
@@ -392,7 +444,7 @@ module relocator
   assign credit_ok  = ({1'b0, beat_count} + {3'd0, q_valid}) < 4'(BEAT_DEPTH);
   assign record_ok  = (rec_inflight < 3'(RECORD_LIMIT));
   assign carry_real = (p_mode == M_RECORD) & ~rec_phantom;
-  assign frozen     = crc_freeze | err_wait | abort_pending | (pend_err & ~carry_real);
+  assign frozen     = out_hold | err_wait | abort_pending | (pend_err & ~carry_real);
 
   assign base_ok     = active & ~frozen & ~p_fill & ~late_valid & p_valid;
   assign fill_go     = active & p_fill & credit_ok;
@@ -401,15 +453,16 @@ module relocator
   assign slot_go     = base_ok & ~discard_page & slot_beat;
   assign check_go    = base_ok & ~discard_page & ~slot_beat & (p_beat == 9'd0) & ~p_checked;
   assign data_ok     = base_ok & ~discard_page & ~slot_beat & ((p_beat != 9'd0) | p_checked);
-  assign pad_go      = data_ok & ((p_mode == M_PAD) | ((p_mode == M_HEADER) & key_zero));
-  assign start_go    = data_ok & (p_mode == M_HEADER) & ~key_zero & ~drop_page & window_ok
-                     & record_ok & credit_ok;
-  assign start_drop  = data_ok & (p_mode == M_HEADER) & ~key_zero & drop_page;
+  assign pad_go      = data_ok & ((p_mode == M_PAD) | ((p_mode == M_HEADER) & header_void));
+  assign start_go    = data_ok & (p_mode == M_HEADER) & ~header_void & ~header_wait & ~drop_page
+                     & window_ok & record_ok & credit_ok;
+  assign start_drop  = data_ok & (p_mode == M_HEADER) & ~header_void & ~header_wait & drop_page;
   assign continue_go = data_ok & (p_mode == M_RECORD) & (rec_phantom | credit_ok);
   assign segment_go  = fill_go | start_go | start_drop | continue_go;
   assign to_q        = fill_go | start_go | (continue_go & ~rec_phantom);
 
-  assign page_window_request = data_ok & (p_mode == M_HEADER) & ~key_zero & ~drop_page & ~window_ok;
+  assign page_window_request = data_ok & (p_mode == M_HEADER) & ~header_void & ~header_wait & ~drop_page
+                             & ~window_ok;
 
   assign p_done  = (idle & p_valid) | discard_go | slot_go | pad_go
                  | ((start_go | start_drop | continue_go) & beat_finished);
@@ -417,7 +470,7 @@ module relocator
 
   assign end_reached  = vend_seen & (pages_done >= vend_count) & ~p_valid;
   assign end_carry_go = active & end_reached & carry_real & ~p_fill & ~pend_err & ~late_valid
-                      & ~crc_freeze & ~err_wait & ~abort_pending;
+                      & ~out_hold & ~err_wait & ~abort_pending;
 
   // Beat-0 checks of a new page
   logic order_bad;
@@ -675,10 +728,44 @@ module relocator
   // Lookups at the header
   // ================================================================
 
-  assign hz_match_valid    = start_go;
-  assign hz_match_key      = key_word;
-  assign bm_lookup_valid   = start_go;
-  assign bm_lookup_granule = {p_page[12:0], p_beat[8:5]};
+  // The hazard match is a one-cycle loop in the table, so its key comes
+  // straight from a register. The hit follows one cycle later and the
+  // bitmap bit two cycles later.
+  logic             look_valid;
+  logic [KEY_W-1:0] look_key;
+  logic [16:0]      look_granule;
+  logic             hit_valid;
+  logic             hit_seen;
+  logic             live_stage;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || flush) begin
+      look_valid <= 1'b0;
+      hit_valid  <= 1'b0;
+      live_stage <= 1'b0;
+    end else begin
+      look_valid <= start_go;
+      hit_valid  <= look_valid;
+      live_stage <= hit_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start_go) begin
+      look_key     <= key_word;
+      look_granule <= {p_page[12:0], p_beat[8:5]};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (hit_valid)
+      hit_seen <= hz_match_hit;
+  end
+
+  assign hz_match_valid    = look_valid;
+  assign hz_match_key      = look_key;
+  assign bm_lookup_valid   = look_valid;
+  assign bm_lookup_granule = look_granule;
 
   // ================================================================
   // Liveness stage
@@ -696,7 +783,6 @@ module relocator
   logic              q_cancel;
   logic [PAGE_W-1:0] q_page;
   logic [4:0]        q_slot;
-  logic              q_live;
   logic [KEY_W-1:0]  q_key_hold;
   logic [LOC_W-1:0]  q_old_hold;
 
@@ -726,26 +812,14 @@ module relocator
 
   logic [KEY_W-1:0] q_key;
   logic [LOC_W-1:0] q_old;
-  logic             live_now;
-  logic             beat_stage;
   logic             beat_push;
-  logic             desc_stage;
   logic             desc_push;
 
-  assign q_key      = q_data[64*q_ptr +: 64];
-  assign q_old      = q_first ? {victim_segment, q_page, q_slot} : q_old_hold;
-  assign live_now   = q_first ? (bm_lookup_bit & ~hz_match_hit) : q_live;
-  assign beat_stage = q_valid & (q_end > {1'b0, q_ptr});
-  assign beat_push  = beat_stage & live_now;
-  assign desc_stage = q_valid & q_desc;
-  assign desc_push  = desc_stage & live_now;
-
-  always_ff @(posedge gated_clk) begin
-    if (rst || flush)
-      q_live <= 1'b0;
-    else if (q_valid && q_first)
-      q_live <= live_now;
-  end
+  // Every record goes into the queues, and its liveness joins it at the output
+  assign q_key     = q_data[64*q_ptr +: 64];
+  assign q_old     = q_first ? {victim_segment, q_page, q_slot} : q_old_hold;
+  assign beat_push = q_valid & (q_end > {1'b0, q_ptr});
+  assign desc_push = q_valid & q_desc;
 
   always_ff @(posedge gated_clk) begin
     if (q_valid && q_first) begin
@@ -768,7 +842,7 @@ module relocator
     .clk           (gated_clk),
     .rst           (rst),
     .flush         (flush),
-    .job_valid     (q_valid & live_now),
+    .job_valid     (q_valid),
     .job_load      (q_valid),
     .job_beat      (q_data),
     .job_start     (q_ptr),
@@ -800,6 +874,9 @@ module relocator
   logic                  verd_valid;
   logic [VERD_ENTRY-1:0] verd_head;
   logic [2:0]            verd_count;
+  logic                  live_valid;
+  logic                  live_head;
+  logic [2:0]            live_count;
   logic                  head_first;
   logic                  head_last;
 
@@ -813,10 +890,10 @@ module relocator
     .clk        (gated_clk),
     .rst        (rst),
     .flush      (flush),
-    .stage      (beat_stage),
+    .stage      (beat_push),
     .push       (beat_push),
     .push_data  ({q_ptr, q_first, q_last, q_data}),
-    .pop        (out_load),
+    .pop        (out_pop),
     .head_valid (beat_valid),
     .head_data  (beat_head),
     .count      (beat_count)
@@ -829,10 +906,10 @@ module relocator
     .clk        (gated_clk),
     .rst        (rst),
     .flush      (flush),
-    .stage      (desc_stage),
+    .stage      (desc_push),
     .push       (desc_push),
     .push_data  ({q_first ? q_key : q_key_hold, q_len, q_hint, q_old}),
-    .pop        (out_load & head_first),
+    .pop        (out_pop & head_first),
     .head_valid (desc_valid),
     .head_data  (desc_head),
     .count      (desc_count)
@@ -848,10 +925,26 @@ module relocator
     .stage      (verdict_valid),
     .push       (verdict_valid),
     .push_data  ({verdict_ok, verdict_error, verdict_page}),
-    .pop        (out_load & head_last),
+    .pop        (out_pop & head_last),
     .head_valid (verd_valid),
     .head_data  (verd_head),
     .count      (verd_count)
+  );
+
+  relocator_fifo #(
+    .WIDTH (1),
+    .DEPTH (RECORD_LIMIT)
+  ) u_live_queue (
+    .clk        (gated_clk),
+    .rst        (rst),
+    .flush      (flush),
+    .stage      (live_stage),
+    .push       (live_stage),
+    .push_data  (bm_lookup_bit & ~hit_seen),
+    .pop        (out_pop & head_first),
+    .head_valid (live_valid),
+    .head_data  (live_head),
+    .count      (live_count)
   );
 
   // Records between the header and their last beat to a head
@@ -859,9 +952,7 @@ module relocator
     if (rst || flush)
       rec_inflight <= 3'd0;
     else
-      rec_inflight <= rec_inflight + {2'd0, start_go}
-                    - {2'd0, q_valid & q_first & ~live_now}
-                    - {2'd0, out_load & head_last};
+      rec_inflight <= rec_inflight + {2'd0, start_go} - {2'd0, out_pop & head_last};
   end
 
   // ================================================================
@@ -890,14 +981,20 @@ module relocator
     end
   end
 
+  // Beats of a dead record leave the queue without reaching the output
+  logic rec_live;
+  logic beat_live;
+
+  assign beat_live = head_first ? live_head : rec_live;
   assign out_xfer  = out_valid & head_ready;
-  assign out_load  = beat_valid & (~out_valid | out_xfer) & ~out_hold
-                   & (~head_first | desc_valid) & (~head_last | verd_valid);
+  assign out_pop   = beat_valid & (~out_valid | out_xfer | ~beat_live) & ~out_hold
+                   & (~head_first | (desc_valid & live_valid)) & (~head_last | verd_valid);
+  assign out_fill  = out_pop & beat_live;
 
   always_ff @(posedge gated_clk) begin
     if (rst || flush) begin
       out_valid <= 1'b0;
-    end else if (out_load) begin
+    end else if (out_fill) begin
       out_valid <= 1'b1;
     end else if (out_xfer) begin
       out_valid <= 1'b0;
@@ -905,7 +1002,14 @@ module relocator
   end
 
   always_ff @(posedge gated_clk) begin
-    if (out_load) begin
+    if (rst || flush)
+      rec_live <= 1'b0;
+    else if (out_pop && head_first)
+      rec_live <= live_head;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (out_fill) begin
       out_data  <= beat_head[255:0];
       out_first <= head_first;
       out_last  <= head_last;
@@ -915,7 +1019,7 @@ module relocator
   end
 
   always_ff @(posedge gated_clk) begin
-    if (out_load && head_first) begin
+    if (out_fill && head_first) begin
       out_key  <= desc_head[DESC_ENTRY-1 -: KEY_W];
       out_len  <= desc_head[LOC_W + HINT_W +: LEN_W];
       out_old  <= desc_head[LOC_W-1:0];
@@ -939,34 +1043,35 @@ module relocator
   // ================================================================
 
   assign pipe_empty = ~q_valid & ~crc_busy & (beat_count == 3'd0) & (desc_count == 3'd0)
-                    & (verd_count == 3'd0) & ~out_valid & ~p_fill;
+                    & (verd_count == 3'd0) & (live_count == 3'd0) & ~look_valid & ~hit_valid
+                    & ~live_stage & ~out_valid & ~p_fill;
   assign answer     = vans_valid & err_wait;
-  assign vic_stop   = err_wait | crc_freeze | late_valid | (pend_err & ~carry_real);
+  assign vic_stop   = err_wait | out_hold | late_valid | (pend_err & ~carry_real);
 
-  // A failed record stops the output after its last beat, before its notice
+  // A failed live record stops the output and the parser after its last
+  // beat, before its notice
+  logic crc_failed;
+
+  assign crc_failed = out_fill & head_last & verd_head[VERD_ENTRY-2];
+
   always_ff @(posedge gated_clk) begin
     if (rst || flush) begin
-      crc_freeze  <= 1'b0;
       crc_request <= 1'b0;
       out_hold    <= 1'b0;
     end else begin
-      if (verdict_valid && verdict_error)
-        crc_freeze <= 1'b1;
-      if (out_load && head_last && verd_head[VERD_ENTRY-2]) begin
+      if (crc_failed) begin
         out_hold    <= 1'b1;
         crc_request <= 1'b1;
       end
       if (load_crc_notice)
         crc_request <= 1'b0;
-      if (skip_answer && (err_source == E_CRC)) begin
-        crc_freeze <= 1'b0;
-        out_hold   <= 1'b0;
-      end
+      if (skip_answer && (err_source == E_CRC))
+        out_hold <= 1'b0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (out_load && head_last && verd_head[VERD_ENTRY-2])
+    if (crc_failed)
       crc_page <= verd_head[PAGE_W-1:0];
   end
 
@@ -1070,13 +1175,12 @@ module relocator
   logic       start_op;
   logic       start_write;
   logic       start_half;
-  logic [39:0] op_offset;
 
   assign active = (ctl_state == C_RUN);
   assign idle   = (ctl_state == C_IDLE);
 
-  assign sequencer_ready = active & pipe_empty & ~err_wait & ~pend_err & ~crc_freeze
-                         & ~crc_request & ~out_hold & ~late_valid & ~abort_pending;
+  assign sequencer_ready = active & pipe_empty & ~err_wait & ~pend_err & ~crc_request & ~out_hold
+                         & ~late_valid & ~abort_pending;
   assign switch_request  = page_window_request;
   assign need_finish0    = half_taken[0] & ~half_finished[0];
   assign need_finish1    = half_taken[1] & ~half_finished[1];
@@ -1105,15 +1209,61 @@ module relocator
     end
   end
 
-  assign op_offset = {12'd0, victim_segment, start_half, 14'd0};
-  assign flush     = done_pulse | abort_pulse;
+  assign flush = done_pulse | abort_pulse;
+
+  // Window bases of both halves, in two steps of 14 and 12 bits. They settle
+  // two cycles after the victim is taken, before the first exchange can start.
+  logic [25:0] map_field;
+  logic [13:0] base_low [2];
+  logic        base_carry [2];
+  logic [25:0] window_base [2];
+
+  always_ff @(posedge gated_clk) begin
+    if (!idle)
+      map_field <= map_base[39:14];
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_base
+    always_ff @(posedge gated_clk) begin
+      if (!idle) begin
+        {base_carry[half], base_low[half]} <= {1'b0, map_field[13:0]} + {1'b0, victim_segment, 1'(half)};
+        window_base[half] <= {map_field[25:14] + {11'd0, base_carry[half]}, base_low[half]};
+      end
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (start_op) begin
       op_write       <= start_write;
       op_half        <= start_half;
-      window_address <= map_base + op_offset;
+      window_address <= window_base[start_half];
     end
+  end
+
+  // Puts whose keys were in the hazard table at the end of a half
+  logic [HAZARD_ENTRIES-1:0] released;
+  logic [HAZARD_ENTRIES-1:0] hazard_wait;
+
+  always_comb begin
+    released = '0;
+    if (hz_rel_valid)
+      released[hz_rel_tag] = 1'b1;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start_op && start_write)
+      hazard_wait <= hz_valid_mask & ~released;
+    else if (ctl_state == C_HAZARD)
+      hazard_wait <= hazard_wait & ~released;
+  end
+
+  // Victim errors since reset
+  always_ff @(posedge gated_clk) begin
+    if (rst)
+      stat_victim_errors <= 16'd0;
+    else if ((load_crc_notice || load_parse_notice || load_axi_notice)
+             && (stat_victim_errors != 16'hFFFF))
+      stat_victim_errors <= stat_victim_errors + 16'd1;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -1159,9 +1309,13 @@ module relocator
           end
           C_RUN: begin
             if (start_op)
-              ctl_state <= start_write ? C_FRAME_ON : C_WINDOW_ON;
+              ctl_state <= start_write ? C_HAZARD : C_WINDOW_ON;
             else if (sequencer_ready && end_reached && !carry_real)
               ctl_state <= C_DONE;
+          end
+          C_HAZARD: begin
+            if (hazard_wait == '0)
+              ctl_state <= C_FRAME_ON;
           end
           C_FRAME_ON: begin
             if (frame_drain_done)
@@ -1236,7 +1390,7 @@ module relocator
   assign victim_abort    = abort_pulse;
   assign win_req         = (ctl_state == C_WINDOW_ON);
   assign win_write       = op_write;
-  assign win_addr        = window_address;
+  assign win_addr        = {window_address, 14'd0};
   assign frame_drain_req = (ctl_state == C_FRAME_ON);
   assign idx_drain_req   = (ctl_state == C_INDEX_ON);
 

@@ -29,6 +29,51 @@ module relocator_crc
 );
 
   // ================================================================
+  // Term masks
+  // ================================================================
+
+  // Bit i of a term is the parity of the inputs under mask i, since the CRC
+  // is linear. The masks come from crc_bytes over unit vectors.
+  typedef logic [31:0][BEAT_W-1:0] data_masks_t;
+  typedef logic [3:0][31:0][31:0]  state_masks_t;
+
+  function automatic data_masks_t build_data_masks();
+    data_masks_t       masks;
+    logic [BEAT_W-1:0] unit;
+    logic [31:0]       term;
+    masks = '0;
+    for (int source = 0; source < BEAT_W; source++) begin
+      unit         = '0;
+      unit[source] = 1'b1;
+      term         = crc_bytes(32'h0, unit, BEAT_B);
+      for (int bit_index = 0; bit_index < 32; bit_index++)
+        masks[bit_index][source] = term[bit_index];
+    end
+    return masks;
+  endfunction
+
+  // Entry k advances the state over k + 1 zero words
+  function automatic state_masks_t build_state_masks();
+    state_masks_t masks;
+    logic [31:0]  unit;
+    logic [31:0]  term;
+    masks = '0;
+    for (int words = 0; words < 4; words++) begin
+      for (int source = 0; source < 32; source++) begin
+        unit         = '0;
+        unit[source] = 1'b1;
+        term         = crc_bytes(unit, '0, 8 * (words + 1));
+        for (int bit_index = 0; bit_index < 32; bit_index++)
+          masks[words][bit_index][source] = term[bit_index];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam data_masks_t  DATA_MASKS  = build_data_masks();
+  localparam state_masks_t STATE_MASKS = build_state_masks();
+
+  // ================================================================
   // Stage 0: align the record words to the end of the beat
   // ================================================================
 
@@ -89,6 +134,11 @@ module relocator_crc
   logic              s1_cancel;
   logic [32:0]       s1_check;
   logic [PAGE_W-1:0] s1_page;
+  logic [31:0]       data_term;
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_data_term
+    assign data_term[bit_index] = ^(s0_aligned & DATA_MASKS[bit_index]);
+  end
 
   always_ff @(posedge clk) begin
     if (rst || flush)
@@ -99,7 +149,7 @@ module relocator_crc
 
   always_ff @(posedge clk) begin
     if (s0_valid) begin
-      s1_term    <= crc_bytes(32'h0, s0_aligned, BEAT_B);
+      s1_term    <= data_term;
       s1_words   <= s0_words;
       s1_first   <= s0_first;
       s1_trailer <= s0_trailer;
@@ -114,33 +164,53 @@ module relocator_crc
   // ================================================================
 
   logic [31:0] state;
-  logic [31:0] shifted;
+  logic [31:0] shifted [4];
   logic [31:0] next_state;
-  logic        match;
 
   // Advance the state over as many zero words as the beat carried
-  always_comb begin
-    case (s1_words)
-      3'd1:    shifted = crc_bytes(state, '0, 8);
-      3'd2:    shifted = crc_bytes(state, '0, 16);
-      3'd3:    shifted = crc_bytes(state, '0, 24);
-      3'd4:    shifted = crc_bytes(state, '0, 32);
-      default: shifted = state;
-    endcase
+  for (genvar words = 0; words < 4; words++) begin : g_shift
+    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
+      assign shifted[words][bit_index] = ^(state & STATE_MASKS[words][bit_index]);
+    end
   end
 
-  assign next_state = s1_first ? s1_term : (shifted ^ s1_term);
-  assign match      = (next_state == s1_check[31:0]);
+  always_comb begin
+    case (s1_words)
+      3'd1:    next_state = shifted[0] ^ s1_term;
+      3'd2:    next_state = shifted[1] ^ s1_term;
+      3'd3:    next_state = shifted[2] ^ s1_term;
+      3'd4:    next_state = shifted[3] ^ s1_term;
+      default: next_state = state ^ s1_term;
+    endcase
+    if (s1_first)
+      next_state = s1_term;
+  end
 
   always_ff @(posedge clk) begin
     if (s1_valid)
       state <= next_state;
   end
 
-  assign verdict_valid = s1_valid & s1_trailer;
-  assign verdict_ok    = match & ~s1_check[32] & ~s1_cancel;
-  assign verdict_error = ~match & ~s1_check[32] & ~s1_cancel;
-  assign verdict_page  = s1_page;
-  assign busy          = s0_valid | s1_valid;
+  // Verdict registers
+  logic match;
+
+  assign match = (next_state == s1_check[31:0]);
+
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      verdict_valid <= 1'b0;
+    else
+      verdict_valid <= s1_valid & s1_trailer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid && s1_trailer) begin
+      verdict_ok    <= match & ~s1_check[32] & ~s1_cancel;
+      verdict_error <= ~match & ~s1_check[32] & ~s1_cancel;
+      verdict_page  <= s1_page;
+    end
+  end
+
+  assign busy = s0_valid | s1_valid | verdict_valid;
 
 endmodule

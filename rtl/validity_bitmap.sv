@@ -9,7 +9,7 @@ module validity_bitmap
   input  logic         rst,
   input  logic         scan_en,
 
-  // Lookup, bit in the next cycle
+  // Lookup, bit two cycles later
   input  logic         lookup_valid,
   input  logic [16:0]  lookup_granule,
   output logic         lookup_bit,
@@ -29,7 +29,7 @@ module validity_bitmap
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (lookup_valid | load_valid | looked_up | rst),
+    .enable      (lookup_valid | load_valid | looked_up | lookup_bit | rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -74,12 +74,16 @@ module validity_bitmap
   logic [7:0]  select_bank;
   logic [63:0] select_bit;
   logic [7:0]  bank_bits;
+  logic        selected;
 
   always_ff @(posedge gated_clk) begin
-    if (rst)
-      looked_up <= 1'b0;
-    else
-      looked_up <= lookup_valid & ~load_valid;
+    if (rst) begin
+      looked_up  <= 1'b0;
+      lookup_bit <= 1'b0;
+    end else begin
+      looked_up  <= lookup_valid & ~load_valid;
+      lookup_bit <= looked_up & selected;
+    end
   end
 
   // One-hot selects keep the path from the macro outputs to an AND-OR tree
@@ -94,6 +98,6 @@ module validity_bitmap
     assign bank_bits[bank] = select_bank[bank] & |(bank_rdata[bank] & select_bit);
   end
 
-  assign lookup_bit = looked_up & |bank_bits;
+  assign selected = |bank_bits;
 
 endmodule

@@ -59,6 +59,9 @@ module cleaning_tb;
   logic                 hz_match_valid;
   logic [KEY_W-1:0]     hz_match_key;
   logic                 hz_match_hit;
+  logic [HAZARD_ENTRIES-1:0] hz_valid_mask = '0;
+  logic                 hz_rel_valid = 1'b0;
+  logic [TAG_W-1:0]     hz_rel_tag = '0;
   logic                 bm_lookup_valid;
   logic [16:0]          bm_lookup_granule;
   logic                 bm_lookup_bit;
@@ -93,6 +96,7 @@ module cleaning_tb;
   logic                 stat_victim_busy;
   logic [SEG_W-1:0]     stat_victim_seg;
   logic [14:0]          stat_victim_pages;
+  logic [15:0]          stat_victim_errors;
 
   logic [3:0]   axi_awid;
   logic [39:0]  axi_awaddr;
@@ -149,6 +153,9 @@ module cleaning_tb;
     .hz_match_valid    (hz_match_valid),
     .hz_match_key      (hz_match_key),
     .hz_match_hit      (hz_match_hit),
+    .hz_valid_mask     (hz_valid_mask),
+    .hz_rel_valid      (hz_rel_valid),
+    .hz_rel_tag        (hz_rel_tag),
     .bm_lookup_valid   (bm_lookup_valid),
     .bm_lookup_granule (bm_lookup_granule),
     .bm_lookup_bit     (bm_lookup_bit),
@@ -180,7 +187,8 @@ module cleaning_tb;
     .rnot_data         (rnot_data),
     .stat_victim_busy  (stat_victim_busy),
     .stat_victim_seg   (stat_victim_seg),
-    .stat_victim_pages (stat_victim_pages)
+    .stat_victim_pages (stat_victim_pages),
+    .stat_victim_errors (stat_victim_errors)
   );
 
   validity_bitmap u_validity_bitmap (
@@ -265,6 +273,50 @@ module cleaning_tb;
     hz_match_hit <= #1 hz_match_valid && (hz_match_key[63:48] == 16'hDEAD);
   end
 
+  // Entries of puts in flight come and go at random. A frame drain may start
+  // only after every entry valid at the end of the half has been released.
+  longint cycle = 0;
+  longint entry_written [HAZARD_ENTRIES];
+  longint half_end = -1;
+  int     hazard_waits = 0;
+  logic   draining = 1'b0;
+
+  always @(posedge clk_core) begin
+    logic [HAZARD_ENTRIES-1:0] mask;
+    int                        index;
+    cycle++;
+    mask = hz_valid_mask;
+    if (core_rst)
+      half_end = -1;
+    if (hz_rel_valid)
+      mask[hz_rel_tag] = 1'b0;
+    // The state shows one cycle after the snapshot
+    if (u_relocator.ctl_state == 4'd12 && half_end < 0) begin
+      half_end = cycle - 1;
+      if (mask != '0)
+        hazard_waits++;
+    end
+    if (frame_drain_req && !draining) begin
+      for (int entry = 0; entry < HAZARD_ENTRIES; entry++)
+        if (hz_valid_mask[entry] && entry_written[entry] < half_end)
+          fail($sformatf("frame drain with hazard entry %0d still in flight", entry));
+      half_end = -1;
+    end
+    draining = frame_drain_req;
+    index = random_below(HAZARD_ENTRIES);
+    if (random_below(40) == 0 && !mask[index]) begin
+      mask[index] = 1'b1;
+      entry_written[index] = cycle;
+    end
+    hz_valid_mask <= #1 mask;
+    index = random_below(HAZARD_ENTRIES);
+    hz_rel_valid <= #1 1'b0;
+    if (random_below(30) == 0 && mask[index]) begin
+      hz_rel_valid <= #1 1'b1;
+      hz_rel_tag   <= #1 TAG_W'(index);
+    end
+  end
+
   // ================================================================
   // Drain responders
   // ================================================================
@@ -294,16 +346,20 @@ module cleaning_tb;
   logic [1:0]   message_type [$];
   logic [127:0] message_data [$];
   int           notice_count = 0;
+  int           notices_since_reset = 0;
   logic [7:0]   notice_kinds [$];
   logic         answer_abort = 1'b0;
 
   always @(posedge clk_core) begin
     rnot_ready <= #1 (random_below(3) != 0);
+    if (core_rst)
+      notices_since_reset = 0;
     if (rnot_valid && rnot_ready) begin
       message_type.push_back(rnot_type);
       message_data.push_back(rnot_data);
       if (rnot_type == MSG_NOTICE) begin
         notice_count++;
+        notices_since_reset++;
         notice_kinds.push_back(rnot_data[7:0]);
       end
     end
@@ -370,6 +426,7 @@ module cleaning_tb;
     forever begin
       record_t     rec;
       int          value_words;
+      int          target;
       int          total;
       int          end_page;
       int          end_word;
@@ -377,7 +434,7 @@ module cleaning_tb;
       logic [255:0] chunk;
       logic [63:0] words [$];
 
-      if (random_below(60) == 0 || slot_used[page] == 32 || word >= 2040) begin
+      if (random_below(60) == 0 || slot_used[page] == 32 || word >= 2039) begin
         if (page == last_page)
           break;
         page++;
@@ -388,15 +445,16 @@ module cleaning_tb;
       rec.len   = (big_every != 0 && random_below(big_every) == 0) ? 3000 + random_below(1097)
                                                                   : random_below(700);
 
-      // Often end just before the last word, so that the next header sits at word 2039
-      if (page != last_page && 2039 - word >= 3 && 2039 - word <= 515 && random_below(4) == 0)
-        rec.len = (2039 - word - 3) * 8 - random_below(8);
+      // Often end so that the next record would start at word 2038 or 2039
+      target = 2038 + random_below(2);
+      if (page != last_page && target - word >= 3 && target - word <= 515 && random_below(4) == 0)
+        rec.len = (target - word - 3) * 8 - random_below(8);
       if (rec.len < 0)
         rec.len = 0;
       value_words = (rec.len + 7) / 8;
       total     = 3 + value_words;
       end_page  = page + (word + total - 1) / 2040;
-      if (end_page > last_page || (word == 2039 && page == last_page)) begin
+      if (end_page > last_page) begin
         if (page == last_page)
           break;
         page++;
@@ -409,8 +467,8 @@ module cleaning_tb;
       rec.slot     = slot_used[page];
       rec.words    = total;
       rec.key      = {$random(seed), $random(seed)};
-      if (rec.key == 0)
-        rec.key = 64'h1;
+      if (random_below(30) == 0)
+        rec.key = '0;
       if (random_below(10) == 0)
         rec.key[63:48] = 16'hDEAD;
       rec.hint     = random_below(4);
@@ -419,7 +477,7 @@ module cleaning_tb;
       rec.affected = 1'b0;
 
       words.push_back(rec.key);
-      words.push_back({$random(seed), 14'd0, 2'(rec.hint), 3'd0, 13'(rec.len)});
+      words.push_back({$random(seed), 7'd0, 1'b1, 6'd0, 2'(rec.hint), 3'd0, 13'(rec.len)});
       for (int index = 0; index < value_words; index++) begin
         logic [63:0] value;
         value = {$random(seed), $random(seed)};
@@ -854,6 +912,9 @@ module cleaning_tb;
       fail($sformatf("%s: no victim done", name));
     if (!expect_done && abort_count == start_abort)
       fail($sformatf("%s: no victim abort", name));
+    if (int'(stat_victim_errors) != notices_since_reset)
+      fail($sformatf("%s: victim error count %0d, %0d notices", name, stat_victim_errors,
+                     notices_since_reset));
     if (notice_count - start_notices != expect_notices)
       fail($sformatf("%s: %0d notices, expected %0d", name, notice_count - start_notices,
                      expect_notices));
@@ -1014,7 +1075,10 @@ module cleaning_tb;
     for (int write = 0; write < 2; write++) begin
       int start_strobes;
       start_strobes = strobe_off_beats;
-      build_victim(1000 + write, 0, 0, 80, 81, -1, -1);
+      // The reset needs a window exchange, so the victim must hold a record
+      do
+        build_victim(1000 + write, 0, 0, 80, 81, -1, -1);
+      while (records.size() == 0);
       seen.delete();
       @(posedge clk_core);
       victim_seg   <= #1 13'(1000 + write);
@@ -1085,6 +1149,7 @@ module cleaning_tb;
     build_victim(900, 0, 8, 70, 72, -1, -1);
     run_victim("after_abort", 900, 1'b1, 0);
 
+    $display("hazard waits with entries in flight: %0d", hazard_waits);
     if (errors == 0)
       $display("PASS");
     else
