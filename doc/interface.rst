@@ -115,7 +115,8 @@ follows in ``ceil(length / 32)`` beats, byte 0 of the value in byte 0 of
 the second beat, and ``put_tlast`` is on the last of them (on the first
 beat for length 0). Value bytes past the length, and bytes whose
 ``put_tkeep`` bit is low, are stored as zero. A put record with length
-over 4096 is malformed.
+over 4096 is malformed: it is discarded up to ``put_tlast`` and gets no
+hazard entry, sequence number or update.
 
 A control packet (opcodes 0x02 to 0x09) is one beat. Any further beats up
 to ``put_tlast`` are discarded and counted as malformed, and the packet
@@ -124,7 +125,8 @@ beat is completed with zero bytes and counted as malformed. One whose
 last value beat lacks ``put_tlast`` ends there, and the beats up to
 ``put_tlast`` are discarded and counted as malformed. A packet with any
 other opcode is discarded up to ``put_tlast`` and counted as unknown.
-Bits not named in the table are ignored.
+Each malformed or unknown packet is counted once, however many beats it
+has. Bits not named in the table are ignored.
 
 2.3 Records
 -----------
@@ -269,8 +271,9 @@ head can take the record. ``put_tready`` is low while fewer than three of
 the 32 entries are free. An entry is released in the cycle that its
 update completes on ``idx_``.
 
-Heads draw segments from the grant FIFO (8 entries) when they start and
-whenever a record does not fit in the rest of a segment. A low-water
+A head draws a segment from the grant FIFO (8 entries) when its first
+record after a reset arrives, and whenever a record does not fit in the
+rest of its segment. A low-water
 notice is sent when the FIFO falls below NUM_HEADS grants, and not again
 until it has held NUM_HEADS. From that notice until the FIFO holds
 NUM_HEADS grants again, the host sends only control packets. If a head
@@ -325,7 +328,8 @@ rebuild begins, zero after a core reset. An automatic rebuild begins when
 REBUILD is not zero and ``(timestamp - rebuild start) mod 65536 >=
 REBUILD``. A score uses the timestamp at the time its entry is read in
 the scan. The engine sends the victim message when the relocator takes
-the chosen victim.
+the chosen victim. Clearing gc_enable stops further pops, and a victim
+already chosen is still handed to the relocator.
 
 4.4 Relocation
 --------------

@@ -1,0 +1,119 @@
+.. ----------------------------------------------------------------
+.. design_review.rst  Review findings and their coverage
+.. ----------------------------------------------------------------
+
+=====================================
+Otaru-VLS design review record
+=====================================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each working concrete cases through it. A
+second reading of the plan added five cases (S1 to S5), and model
+checking of the ordering protocol added six counterexamples (M1 to M6).
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. A bench run is named by its
+``+test`` plusarg (tb/otaru_tb.sv), and a model by its file (protocol/).
+
+1 Ordinary operation
+====================
+
+The findings on ordinary operation are listed below.
+
+==== ======================================== ====== ============================================ =====================
+Row  Failing case                             Sev.   Fix or reason                                Covered by
+==== ======================================== ====== ============================================ =====================
+R1   100-byte puts seal pages at 32 records,  medium None: a 32-bit location leaves 5 bits for    limit (32 records),
+     23% full                                        the slot. The cap is specified.              workload value mix
+R2   Four 4 KiB records need 16,432 bytes, so high   A record continues into its head's next      limit (4 KiB spans),
+     a page holds three                              page of the same segment                     race (relocated span)
+R3   Two records share a granule and the host high   The bit means a live record may start        race (shared granule)
+     clears it for one                               there; the index's old-location match stays
+R4   Heads fed in turn seal together and      high   Low macro handed over after beat 255, first  workload
+     egress idles (880 cycles a page)                page of head h sealed at 2040(h+1)/N words   (page_cycles)
+R5   1 KiB live units wrap for small records  high   Live count in 64-byte units, 23 bits         race (unit counts)
+==== ======================================== ====== ============================================ =====================
+
+2 Limits, errors and mode changes
+=================================
+
+The findings on limits, errors and mode changes are listed below.
+
+==== ======================================== ====== ============================================ =====================
+Row  Failing case                             Sev.   Fix or reason                                Covered by
+==== ======================================== ====== ============================================ =====================
+R6   A quiet head's page never seals while    high   Idle seal, flush packet, updates of unsent   limit (idle seal),
+     the index points at it                          pages void after a core reset                reset (open frame)
+R7   Gated flops miss the synchronous reset   high   Reset ORed into every gate enable; minimum   four-state reset
+     at power-up                                     reset length covers synchronizer and latch   check, reset
+R8   put_tready high at the edge after the    high   Handshakes ANDed with the synchronizer's     reset (no handshake
+     reset pin falls                                 output at the top level                      in reset)
+R9   One side of a crossing FIFO reset alone  high   Both pointer sets reset while either domain  reset, fabreset
+                                                     is in reset; fab side finishes bursts
+R10  A corrupt length misframes a victim page high   Slot table checked against parsed offsets;   error
+                                                     every victim error stops with a notice
+R11  A rebuild pushes the current victim;     medium Rebuild skips the victim and the chosen      heap, grant
+     a waiting put blocks grants                     next; host sends only control packets
+                                                     from low water until NUM_HEADS grants
+==== ======================================== ====== ============================================ =====================
+
+3 Budgets
+=========
+
+The findings on budgets are listed below.
+
+==== ======================================== ====== ============================================ =====================
+Row  Failing case                             Sev.   Fix or reason                                Covered by
+==== ======================================== ====== ============================================ =====================
+R12  cells = 160000 lets 240,000 pass         medium None: the locked setting is a ceiling. The   first synthesis
+                                                     size is held by NUM_HEADS from the first     (runs/)
+                                                     synthesis.
+R13  Bitmap banks do not fit the head band    high   Two rotated rows of four facing a channel    CI floorplan check
+R14  First die at 56% utilization             high   Die sized from synthesized area at 63%       CI floorplan check
+R15  IR drop at the frame row reads 3.0%      medium Several feed points a bump, M8/M9 straps     early IR run,
+                                                     under every bump row and column              sign-off ir
+R16  A put's key reaches the hazard table     high   Key written from the port stage in cycle 3;  put_ingress
+     128 cycles late under stalls                    tready low below three free entries          assertion, limit
+==== ======================================== ====== ============================================ =====================
+
+4 Second reading
+================
+
+The cases of the second reading are listed below.
+
+==== ======================================== ====== ============================================ =====================
+Row  Failing case                             Sev.   Fix or reason                                Covered by
+==== ======================================== ====== ============================================ =====================
+S1   Two puts of one key to different heads   high   Host updates queued when the last beat       race (two puts)
+     update the index in reverse order               enters the head, in acceptance order
+S2   Victim done while relocated records are  high   Half end waits for hazard puts, seals and    race (victim done
+     only in unsent frames                           drains frames and updates first              after drain)
+S3   A relocated record's CRC is known only   high   Stream and cancel: dead trailer bit and      error (crc cancel)
+     after 129 beats                                 slot, no update, head freed before notice
+S4   Free-segment exhaustion hangs the block  high   Host sends only control packets from low     grant
+                                                     water until NUM_HEADS grants are held
+S5   Slot 31 of page 16383 in segment 8191    high   That page seals after 31 records             not reachable in a
+     is the host-put marker                                                                       bench run (listed)
+==== ======================================== ====== ============================================ =====================
+
+5 Model checking
+================
+
+The counterexamples that model checking found are listed below. Each
+was found on a variant with the rule broken, and the committed models
+pass with the rule in place.
+
+==== ======================================== ====== ============================================ =====================
+Row  Failing case                             Sev.   Fix or reason                                Covered by
+==== ======================================== ====== ============================================ =====================
+M1   Victim message overtakes a queued        high   Victim message goes through the update       messages.m, race
+     update, so a live bit is set late               queue; host applies updates first
+M2   A record dropped on a hazard match       high   Half end waits until the puts in the         messages.m, race
+     while its put has not reached a head            hazard table have sent their updates
+M3   Drain waits only for pages it seals      high   Drain waits for every page sealed before     messages.m, race
+M4   A core reset voids a newer update after  high   Host releases a location only after the      messages.m (host
+     the host cleared the bit                        replacing page has left                      rule)
+M5   Match misses the entry written in the    high   Match compares the same-cycle write          pipeline.m,
+     same cycle                                                                                   hazard_table unit
+M6   Key written late lets the table overflow high   Key written in cycle 3 counting the          pipeline.m,
+                                                     transfer as cycle 1                          put_ingress assertion
+==== ======================================== ====== ============================================ =====================
