@@ -85,6 +85,7 @@ module relocator
 
   localparam int BEAT_DEPTH   = 4;
   localparam int RECORD_LIMIT = 4;
+  localparam int SKID_DEPTH   = 4;
 
   // Parse modes
   localparam logic [1:0] M_HEADER  = 2'd0;
@@ -161,16 +162,21 @@ module relocator
   logic               vic_stop;
 
   // Skid buffer
-  logic [255:0] skid_data [2];
-  logic [26:0]  skid_user [2];
-  logic         skid_last [2];
-  logic         skid_write_index;
-  logic         skid_read_index;
-  logic [1:0]   skid_count;
-  logic [1:0]   skid_count_next;
-  logic         skid_ready;
-  logic         vic_push;
-  logic [8:0]   in_beat;
+  logic [255:0]          skid_data [SKID_DEPTH];
+  logic [26:0]           skid_user [SKID_DEPTH];
+  logic                  skid_last [SKID_DEPTH];
+  logic                  skid_end [SKID_DEPTH];
+  logic [8:0]            skid_beat [SKID_DEPTH];
+  logic [1:0]            skid_write_index;
+  logic [1:0]            skid_read_index;
+  logic [SKID_DEPTH-1:0] skid_head;
+  logic [SKID_DEPTH-1:0] skid_fill;
+  logic [SKID_DEPTH-1:0] fill_taken;
+  logic [SKID_DEPTH-1:0] fill_kept;
+  logic                  skid_ready;
+  logic                  vic_push;
+  logic [8:0]            in_beat;
+  logic                  in_end;
 
   // Parse stage
   logic              p_valid;
@@ -182,6 +188,7 @@ module relocator
   logic              p_end;
   logic              p_checked;
   logic              p_take;
+  logic              p_free;
   logic              p_done;
   logic [1:0]        p_mode;
   logic [1:0]        p_ptr;
@@ -220,7 +227,7 @@ module relocator
 
   logic gate_enable;
 
-  assign gate_enable = rst | (ctl_state != C_IDLE) | vic_tvalid | (skid_count != 2'd0) | p_valid
+  assign gate_enable = rst | (ctl_state != C_IDLE) | vic_tvalid | skid_fill[0] | p_valid
                      | victim_valid | notice_valid | out_valid | done_pulse | abort_pulse;
 
   clock_gate u_gate (
@@ -241,31 +248,53 @@ module relocator
     return {word == '0, bad, record_words(bad ? 13'd0 : word[12:0])};
   endfunction
 
-  assign vic_tready      = skid_ready & ~rst;
-  assign vic_push        = vic_tvalid & vic_tready;
-  assign skid_count_next = skid_count + {1'b0, vic_push} - {1'b0, p_take};
+  assign vic_tready = skid_ready & ~rst;
+  assign vic_push   = vic_tvalid & skid_ready;
+  assign in_end     = vic_tlast | (in_beat == 9'd511);
 
+  // The free entry loads whenever tready is high and a transfer commits it.
+  // This keeps the late tvalid off the enables of the 284-bit entries.
   always_ff @(posedge gated_clk) begin
-    if (vic_push) begin
+    if (skid_ready) begin
       skid_data[skid_write_index] <= vic_tdata;
       skid_user[skid_write_index] <= vic_tuser;
       skid_last[skid_write_index] <= vic_tlast;
+      skid_end[skid_write_index]  <= in_end;
+      skid_beat[skid_write_index] <= in_beat;
     end
   end
 
+  // Beats are numbered as they enter, so the count stays off the parse decision
+  always_ff @(posedge gated_clk) begin
+    if (rst)
+      in_beat <= 9'd0;
+    else if (vic_push)
+      in_beat <= in_end ? 9'd0 : in_beat + 9'd1;
+  end
+
+  // Fill level as a thermometer code. Ready looks only at the level before
+  // this cycle's take, so it never waits for the parse decision. A free
+  // parse stage selects between two levels made ready in advance, and both
+  // agree when the buffer is empty.
+  assign fill_taken = vic_push ? {skid_fill[SKID_DEPTH-1:1], 1'b1} : {1'b0, skid_fill[SKID_DEPTH-1:1]};
+  assign fill_kept  = vic_push ? {skid_fill[SKID_DEPTH-2:0], 1'b1} : skid_fill;
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      skid_write_index <= 1'b0;
-      skid_read_index  <= 1'b0;
-      skid_count       <= 2'd0;
+      skid_write_index <= 2'd0;
+      skid_read_index  <= 2'd0;
+      skid_head        <= SKID_DEPTH'(1);
+      skid_fill        <= '0;
       skid_ready       <= 1'b1;
     end else begin
       if (vic_push)
-        skid_write_index <= ~skid_write_index;
-      if (p_take)
-        skid_read_index <= ~skid_read_index;
-      skid_count <= skid_count_next;
-      skid_ready <= (p_take | ((skid_count == 2'd0) | ((skid_count == 2'd1) & ~vic_push))) & ~vic_stop;
+        skid_write_index <= skid_write_index + 2'd1;
+      if (p_take) begin
+        skid_read_index <= skid_read_index + 2'd1;
+        skid_head       <= {skid_head[SKID_DEPTH-2:0], skid_head[SKID_DEPTH-1]};
+      end
+      skid_fill  <= p_free ? fill_taken : fill_kept;
+      skid_ready <= (vic_push ? ~skid_fill[SKID_DEPTH-2] : ~skid_fill[SKID_DEPTH-1]) & ~vic_stop;
     end
   end
 
@@ -273,10 +302,8 @@ module relocator
   // Parse stage registers
   // ================================================================
 
-  logic skid_page_end;
-
-  assign skid_page_end = skid_last[skid_read_index] | (in_beat == 9'd511);
-  assign p_take        = (skid_count != 2'd0) & (~p_valid | p_done);
+  assign p_free = ~p_valid | p_done;
+  assign p_take = skid_fill[0] & p_free;
 
   logic [11:0] p_facts [4];
   logic [9:0]  p_rest;
@@ -295,23 +322,16 @@ module relocator
       p_page <= skid_user[skid_read_index][PAGE_W-1:0];
       p_seg  <= skid_user[skid_read_index][PADDR_W-1:PAGE_W];
       p_last <= skid_last[skid_read_index];
-      p_end  <= skid_page_end;
-      p_beat <= in_beat;
+      p_end  <= skid_end[skid_read_index];
+      p_beat <= skid_beat[skid_read_index];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (rst)
       p_valid <= 1'b0;
-      in_beat <= 9'd0;
-    end else begin
-      if (p_take)
-        p_valid <= 1'b1;
-      else if (p_done)
-        p_valid <= 1'b0;
-      if (p_take)
-        in_beat <= skid_page_end ? 9'd0 : in_beat + 9'd1;
-    end
+    else if (p_free)
+      p_valid <= skid_fill[0];
   end
 
   // ================================================================
@@ -362,7 +382,12 @@ module relocator
   // A header in the last word of a beat takes its length word from the next
   // beat, which waits in the skid buffer. Only a page cut short by tlast
   // leaves it unknown, and such a record is lost to the truncation anyway.
-  assign next_word    = skid_data[skid_read_index][63:0];
+  always_comb begin
+    next_word = '0;
+    for (int entry = 0; entry < SKID_DEPTH; entry++)
+      next_word |= skid_data[entry][63:0] & {64{skid_head[entry]}};
+  end
+
   assign split_header = at_header & (ptr == 2'd3);
   assign split_cut    = split_header & p_end;
   assign last_word    = split_header & (p_beat == 9'd509);
@@ -385,9 +410,10 @@ module relocator
     end
   end
 
-  // Word 2039 and a zero word 1 end the records of the page
-  assign header_void = last_word | (~split_cut & len_zero);
-  assign header_wait = split_header & ~last_word & ~p_end & (skid_count == 2'd0);
+  // Word 2039 and a zero word 1 end the records of the page. While the next
+  // beat is missing its entry holds stale or unknown data, so wait instead.
+  assign header_wait = split_header & ~last_word & ~p_end & ~skid_fill[0];
+  assign header_void = last_word | (~split_cut & ~header_wait & len_zero);
 
   assign len_zero        = len_facts[11];
   assign len_bad         = len_facts[10];
@@ -574,7 +600,7 @@ module relocator
       pend_discard  <= 1'b0;
       half_taken    <= 2'b00;
     end else begin
-      if (p_take)
+      if (p_free)
         p_checked <= 1'b0;
 
       // Record segments
@@ -777,7 +803,8 @@ module relocator
   logic              q_first;
   logic              q_last;
   logic              q_trailer;
-  logic              q_desc;
+  logic              q_beat_valid;
+  logic              q_desc_valid;
   logic [LEN_W-1:0]  q_len;
   logic [HINT_W-1:0] q_hint;
   logic              q_cancel;
@@ -786,22 +813,34 @@ module relocator
   logic [KEY_W-1:0]  q_key_hold;
   logic [LOC_W-1:0]  q_old_hold;
 
+  // Queue pushes get registers of their own, apart from q_valid, because
+  // each drives the enables of a wide queue
   always_ff @(posedge gated_clk) begin
-    if (rst || flush)
-      q_valid <= 1'b0;
-    else
-      q_valid <= to_q;
+    if (rst || flush) begin
+      q_valid      <= 1'b0;
+      q_beat_valid <= 1'b0;
+      q_desc_valid <= 1'b0;
+    end else begin
+      q_valid      <= to_q;
+      q_beat_valid <= to_q & (data_end > {1'b0, ptr});
+      q_desc_valid <= to_q & len_here;
+    end
+  end
+
+  // The beat is read only in the cycle after to_q, so it may follow the
+  // parse stage in every cycle. That keeps to_q off 256 enables.
+  always_ff @(posedge gated_clk) begin
+    if (p_valid)
+      q_data <= p_data;
   end
 
   always_ff @(posedge gated_clk) begin
     if (to_q) begin
-      q_data    <= p_data;
       q_ptr     <= ptr;
       q_end     <= data_end;
       q_first   <= start_go;
       q_last    <= has_last_data;
       q_trailer <= rec_ends;
-      q_desc    <= len_here;
       q_len     <= len_value;
       q_hint    <= len_word[17:16];
       q_cancel  <= cancel_now;
@@ -818,8 +857,8 @@ module relocator
   // Every record goes into the queues, and its liveness joins it at the output
   assign q_key     = q_data[64*q_ptr +: 64];
   assign q_old     = q_first ? {victim_segment, q_page, q_slot} : q_old_hold;
-  assign beat_push = q_valid & (q_end > {1'b0, q_ptr});
-  assign desc_push = q_valid & q_desc;
+  assign beat_push = q_beat_valid;
+  assign desc_push = q_desc_valid;
 
   always_ff @(posedge gated_clk) begin
     if (q_valid && q_first) begin

@@ -253,8 +253,10 @@ module cleaning_tb;
   // Bookkeeping
   // ================================================================
 
-  int errors = 0;
-  int seed   = 1;
+  int   errors = 0;
+  int   seed   = 1;
+  logic dense  = 1'b0;
+  real  rate_overhead = 8.0;
 
   task automatic fail(input string text);
     errors++;
@@ -434,7 +436,7 @@ module cleaning_tb;
       logic [255:0] chunk;
       logic [63:0] words [$];
 
-      if (random_below(60) == 0 || slot_used[page] == 32 || word >= 2039) begin
+      if ((!dense && random_below(60) == 0) || slot_used[page] == 32 || word >= 2039) begin
         if (page == last_page)
           break;
         page++;
@@ -442,13 +444,17 @@ module cleaning_tb;
         slot_used[page] = 0;
         continue;
       end
-      rec.len   = (big_every != 0 && random_below(big_every) == 0) ? 3000 + random_below(1097)
-                                                                  : random_below(700);
+      if (dense) begin
+        rec.len = 512 + random_below(3585);
+      end else begin
+        rec.len = (big_every != 0 && random_below(big_every) == 0) ? 3000 + random_below(1097)
+                                                                    : random_below(700);
 
-      // Often end so that the next record would start at word 2038 or 2039
-      target = 2038 + random_below(2);
-      if (page != last_page && target - word >= 3 && target - word <= 515 && random_below(4) == 0)
-        rec.len = (target - word - 3) * 8 - random_below(8);
+        // Often end so that the next record would start at word 2038 or 2039
+        target = 2038 + random_below(2);
+        if (page != last_page && target - word >= 3 && target - word <= 515 && random_below(4) == 0)
+          rec.len = (target - word - 3) * 8 - random_below(8);
+      end
       if (rec.len < 0)
         rec.len = 0;
       value_words = (rec.len + 7) / 8;
@@ -467,13 +473,13 @@ module cleaning_tb;
       rec.slot     = slot_used[page];
       rec.words    = total;
       rec.key      = {$random(seed), $random(seed)};
-      if (random_below(30) == 0)
+      if (!dense && random_below(30) == 0)
         rec.key = '0;
-      if (random_below(10) == 0)
+      if (!dense && random_below(10) == 0)
         rec.key[63:48] = 16'hDEAD;
       rec.hint     = random_below(4);
       rec.crc_good = !(crc_bad_every != 0 && random_below(crc_bad_every) == 0);
-      rec.dead     = (random_below(25) == 0);
+      rec.dead     = !dense && (random_below(25) == 0);
       rec.affected = 1'b0;
 
       words.push_back(rec.key);
@@ -504,7 +510,7 @@ module cleaning_tb;
       end
       slot_table[page][rec.slot] = {1'b1, rec.dead, 3'd0, 11'(word)};
       slot_used[page]++;
-      if (random_below(5) != 0)
+      if (dense || random_below(5) != 0)
         map_bits[page * 16 + word / 128] = 1'b1;
       records.push_back(rec);
 
@@ -558,7 +564,7 @@ module cleaning_tb;
   int corrupt_page  = -1;
 
   task automatic send_beat(input logic [255:0] data, input logic [26:0] user, input logic last);
-    while (random_below(6) == 0)
+    while (!dense && random_below(6) == 0)
       @(posedge clk_core);
     vic_tdata <= #1 data;
     vic_tuser <= #1 user;
@@ -625,7 +631,7 @@ module cleaning_tb;
   always @(posedge clk_core) begin
     logic [NUM_HEADS-1:0] ready;
     for (int head = 0; head < NUM_HEADS; head++)
-      ready[head] = (random_below(5) != 0);
+      ready[head] = dense || (random_below(5) != 0);
     rloc_ready <= #1 ready;
   end
 
@@ -844,6 +850,24 @@ module cleaning_tb;
   end
 
   // ================================================================
+  // Relocation rate
+  // ================================================================
+
+  // Cycle of the first beat of every page taken on vic_
+  longint page_start [$];
+  int     vic_beat = 0;
+
+  always @(posedge clk_core) begin
+    if (core_rst) begin
+      vic_beat = 0;
+    end else if (vic_tvalid && vic_tready) begin
+      if (vic_beat == 0)
+        page_start.push_back(cycle);
+      vic_beat = vic_tlast ? 0 : vic_beat + 1;
+    end
+  end
+
+  // ================================================================
   // Victim runs
   // ================================================================
 
@@ -990,6 +1014,7 @@ module cleaning_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("corrupt=%d", corrupt_expect));
+    void'($value$plusargs("rate_overhead=%f", rate_overhead));
 
     vic_tdata = '0;
     vic_tuser = '0;
@@ -1148,6 +1173,29 @@ module cleaning_tb;
     // Still working after the abort
     build_victim(900, 0, 8, 70, 72, -1, -1);
     run_victim("after_abort", 900, 1'b1, 0);
+
+    // Full rate: live records of 512 B to 4 KiB, no gaps on vic_, heads
+    // always ready. The first page also waits for the window load.
+    dense = 1'b1;
+    build_victim(1300, 0, 0, 100, 109, -1, -1);
+    page_start.delete();
+    run_victim("rate", 1300, 1'b1, 0);
+    dense = 1'b0;
+    begin
+      int  pages;
+      int  page_records;
+      real per_page;
+      pages = page_start.size() - 1;
+      page_records = 0;
+      foreach (records[index])
+        if (records[index].page > 100 && records[index].page < 100 + pages)
+          page_records++;
+      per_page = real'(page_start[pages] - page_start[1]) / real'(pages - 1);
+      $display("rate: %0.1f cycles per page over %0d pages, %0.1f records per page", per_page,
+               pages - 1, real'(page_records) / real'(pages - 1));
+      if (per_page > 512.0 + rate_overhead * real'(page_records) / real'(pages - 1))
+        fail($sformatf("relocation rate %0.1f cycles per page", per_page));
+    end
 
     $display("hazard waits with entries in flight: %0d", hazard_waits);
     if (errors == 0)
