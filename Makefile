@@ -22,6 +22,7 @@ CELL_GROUPS  := AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz \
 MACROS       := fakeram7_256x256 fakeram_256x64 fakeram7_2048x39 fakeram_32x46 fakeram7_64x28
 
 SLOW_CELL_LIBS  := $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_GROUPS))))
+FAST_CELL_LIBS  := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 MACRO_LIBS      := $(MACROS:%=$(LIB_DIR)/%.lib)
 TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS       := $(VTS:%=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_%_1x_220121a.lef)
@@ -51,9 +52,11 @@ export TOP NUM_HEADS THREADS PLATFORM_DIR SLOW_CELL_LIBS MACRO_LIBS TECH_LEF CEL
 SYNTH_DIR     := $(OUT)/synth
 FLOORPLAN_DIR := $(OUT)/floorplan
 PLACE_DIR     := $(OUT)/place
+CTS_DIR       := $(OUT)/cts
+ROUTE_DIR     := $(OUT)/route
 NETLIST       := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan place check-floorplan versions FORCE
+.PHONY: all synth floorplan place cts route grt picture check-floorplan versions FORCE
 all: place
 
 include tools/tools.mk
@@ -125,6 +128,59 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(@D) STAGE_IN=$(FLOORPLAN_DIR)/power_grid.odb $(PNR) $(FLOW_DIR)/place.tcl > $(@D)/place.log 2>&1 \
 	  || (tail -20 $(@D)/place.log; exit 1)
 	@grep -h "^scan:" $(@D)/place.log; cat $(@D)/slack.rpt
+
+# ================================================================
+# Clock trees and global routing
+# ================================================================
+
+# From the clock tree on, hold is repaired at the fast corner as well
+cts: $(CTS_DIR)/cts.odb
+
+CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup.tcl cts.tcl cts_repair.tcl)
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
+	$(call hash_inputs,$(PLACE_DIR)/place.odb $(FUNC_SDC) $(CTS_SCRIPTS),$(LAYOUT_SETTINGS) $(FAST_CELL_LIBS))
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
+	STAGE_DIR=$(@D) STAGE_IN=$(PLACE_DIR)/place.odb FAST_CELL_LIBS="$(FAST_CELL_LIBS)" \
+	  $(PNR) $(FLOW_DIR)/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+	STAGE_DIR=$(@D) STAGE_IN=$(@D)/cts_tree.odb FAST_CELL_LIBS="$(FAST_CELL_LIBS)" \
+	  $(PNR) $(FLOW_DIR)/cts_repair.tcl > $(@D)/cts_repair.log 2>&1 || (tail -20 $(@D)/cts_repair.log; exit 1)
+	@grep -h "^cts:" $(@D)/cts.log $(@D)/cts_repair.log; cat $(@D)/slack.rpt
+
+# Global routing, then detailed routing once the global routes overflow
+# nowhere and setup is nearly met
+route: $(ROUTE_DIR)/route.odb
+grt: $(ROUTE_DIR)/grt.odb
+
+ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup.tcl global_route.tcl detail_route.tcl)
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
+	$(call hash_inputs,$(CTS_DIR)/cts.odb $(FUNC_SDC) $(ROUTE_SCRIPTS),$(LAYOUT_SETTINGS) $(FAST_CELL_LIBS))
+
+$(ROUTE_DIR)/grt.odb: $(ROUTE_DIR)/inputs.sha256
+	STAGE_DIR=$(@D) STAGE_IN=$(CTS_DIR)/cts.odb FAST_CELL_LIBS="$(FAST_CELL_LIBS)" \
+	  $(PNR) $(FLOW_DIR)/global_route.tcl > $(@D)/grt.log 2>&1 || (tail -20 $(@D)/grt.log; exit 1)
+	@grep -h "^grt:" $(@D)/grt.log; cat $(@D)/slack.rpt
+
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/grt.odb
+	STAGE_DIR=$(@D) STAGE_IN=$< FAST_CELL_LIBS="$(FAST_CELL_LIBS)" \
+	  $(PNR) $(FLOW_DIR)/detail_route.tcl > $(@D)/route.log 2>&1 || (grep "^route:" $(@D)/route.log; exit 1)
+	@grep -h "^route:" $(@D)/route.log
+
+# ================================================================
+# Picture
+# ================================================================
+
+# The latest DEF of the layout, drawn by OpenROAD itself
+PICTURE_DEF ?= $(lastword $(wildcard $(PLACE_DIR)/place.def $(CTS_DIR)/cts.def $(ROUTE_DIR)/grt.def $(ROUTE_DIR)/route.def))
+
+picture: doc/layout.png
+
+doc/layout.png: $(PICTURE_DEF) $(FLOW_DIR)/picture.tcl
+	DEF=$(PICTURE_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init $(FLOW_DIR)/picture.tcl \
+	  > $(BUILD)/picture.log 2>&1 || (tail -5 $(BUILD)/picture.log; exit 1)
+	@test -s $@
 
 # ================================================================
 # Checks

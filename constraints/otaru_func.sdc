@@ -17,7 +17,7 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 # Scan shift is off in functional mode
 set_case_analysis 0 [get_ports scan_en]
-# Registers take the synchronized resets, not the reset pins
+# Test mode is off, so the registered resets follow the synchronizers
 set_case_analysis 0 [get_ports scan_mode]
 
 # ================================================================
@@ -87,9 +87,13 @@ set_port_budget $fab_scan  $fab_reference  [expr {0.4 * $fab_period}]
 # Resets
 # ================================================================
 
-# The reset pins are asynchronous and reach only the reset synchronizers here.
-# Their release is bounded to one period of the receiving clock, and hold is not
-# checked because the release is not related to either clock.
+# The reset pins are asynchronous. Each reaches only its synchronizer's
+# clears, the registered copy behind the second stage and the handshake
+# outputs that fall with the pin, and never the logic cones, which take the
+# registered copy. Every such path is bounded to one period of the pin's
+# clock, so that a handshake falls within the cycle of the pin and a release
+# settles before the next edge. Hold is not checked because the pin is not
+# related to either clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n]

@@ -16,7 +16,7 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 # Every scan flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
-# Registers take the reset pins directly, bypassing the synchronizers
+# Test mode holds the registered resets off, so scan alone sets every register
 set_case_analysis 1 [get_ports scan_mode]
 
 # ================================================================
@@ -68,6 +68,8 @@ set_port_budget put_*      $core_reference $shift_budget
 set_port_budget idx_*      $core_reference $shift_budget
 set_port_budget page_*     $core_reference $shift_budget
 set_port_budget vic_*      $core_reference $shift_budget
+# The reset pins reach only the synchronizer clears and the handshake
+# outputs here, and the tester drives them as inputs of their own clock
 set_port_budget core_rst_n $core_reference $shift_budget
 
 # Ports of clk_fab

@@ -66,26 +66,59 @@ proc overlaps {a b {grow 0}} {
   expr {$ax1 - $grow < $bx2 && $bx1 < $ax2 + $grow && $ay1 - $grow < $by2 && $by1 < $ay2 + $grow}
 }
 
-# No cell within 1 um of a macro. A channel holds buffers and the logic of the
-# unit whose macros line it, and nothing else.
+# No cell within 1 um of a macro. Each channel is an exclusive fence whose
+# group holds logic of the unit whose macros face it (a frame's read mux and
+# write steering, a bank's pin logic), and nothing but its members, taps,
+# buffers and inverters lies in it.
 set halo [expr {round(1.0 * $dbu) - 1}]
 proc unit_of {name} {
   lindex [split $name ./] 0
 }
-set soft {}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} continue
-  set box [$blockage getBBox]
-  set owners {}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|INV|CKINV|HB|TAP|TIE)} [[$inst getMaster] getName]
+}
+
+set frame_count 0
+foreach macro $macros {
+  if {[[$macro getMaster] getName] eq "fakeram7_256x256"} {
+    incr frame_count
+  }
+}
+set fences {}
+foreach region [$block getRegions] {
+  set boxes [$region getBoundaries]
+  if {[$region getRegionType] ne "EXCLUSIVE" || [llength $boxes] != 1} {
+    fail "region [$region getName] is not a fence of one box"
+    continue
+  }
+  set box [bounds [lindex $boxes 0]]
+  set facing {}
   foreach macro $macros {
-    if {[overlaps [bounds [$macro getBBox]] [bounds $box] 1]} {
-      lappend owners [unit_of [$macro getName]]
+    if {[overlaps [bounds [$macro getBBox]] $box 1]} {
+      lappend facing $macro
     }
   }
-  lappend soft [list [bounds $box] [lsort -unique $owners]]
+  set owners [lsort -unique [lmap macro $facing {unit_of [$macro getName]}]]
+  set members {}
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      dict set members $inst 1
+      # Repair cells rebuilt from a member keep its fence but not its unit
+      set name [$inst getName]
+      if {![is_buffer $inst] && [string first . $name] >= 0 && [unit_of $name] ni $owners} {
+        fail "[$inst getName] is fenced into [$region getName] of $owners"
+      }
+    }
+  }
+  lappend fences [list [$region getName] $box $facing $members]
 }
-if {[llength $soft] < 7} {
-  fail "[llength $soft] soft blockages, 7 channels wanted"
+set wanted [expr {$frame_count / 2 + 2}]
+if {[llength $fences] != $wanted} {
+  fail "[llength $fences] channel fences, $wanted wanted for $frame_count frame macros"
+}
+if {[llength [$block getBlockages]]} {
+  fail "[llength [$block getBlockages]] placement blockages, which the placer does not see"
 }
 
 set near 0
@@ -100,19 +133,20 @@ foreach inst $cells {
       }
     }
   }
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(BUF|INV|TAP|TIE)} $master]} continue
-  foreach entry $soft {
-    lassign $entry channel owners
-    if {[overlaps $channel $box] && [unit_of [$inst getName]] ni $owners} {
+  if {[is_buffer $inst]} continue
+  foreach fence $fences {
+    lassign $fence name channel facing members
+    if {[overlaps $channel $box] && ![dict exists $members $inst]} {
       incr inside
       if {$inside <= 3} {
-        fail "$master [$inst getName] lies in a channel"
+        fail "[[$inst getMaster] getName] [$inst getName] lies in the channel $name"
       }
     }
   }
 }
 puts "check: $near cells inside macro halos, $inside foreign logic cells in channels"
+
+puts "check: [llength $fences] channel fences"
 
 # ================================================================
 # Macro orientation
@@ -380,7 +414,7 @@ puts "check: $scan_flops scan flops, [dict size $chained] on chains"
 # Routing layers
 # ================================================================
 
-# M8 and M9 carry supply only, and the flow routes signals on M2 to M7
+# M8 and M9 carry supply only
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
@@ -393,12 +427,22 @@ foreach net [$block getNets] {
     }
   }
 }
-set settings [read [set channel [open $env(FLOW_DIR)/place.tcl]]]
-close $channel
-if {![regexp {set_routing_layers\s+-signal\s+M(\d)-M(\d)\s+-clock\s+M(\d)-M(\d)} $settings -> low high clock_low clock_high]} {
-  fail "no set_routing_layers with signal and clock ranges in place.tcl"
-} elseif {$high > 7 || $clock_high > 7} {
-  fail "signals reach M$high and clocks M$clock_high, over M7"
+# Every stage that routes or estimates wires keeps signals and clocks to M7
+set stages 0
+foreach script [glob $env(FLOW_DIR)/*.tcl] {
+  set channel [open $script]
+  set settings [read $channel]
+  close $channel
+  foreach {line low high clock_low clock_high} [regexp -all -inline \
+    {set_routing_layers\s+-signal\s+M(\d)-M(\d)\s+-clock\s+M(\d)-M(\d)} $settings] {
+    incr stages
+    if {$high > 7 || $clock_high > 7} {
+      fail "[file tail $script] routes signals to M$high and clocks to M$clock_high, over M7"
+    }
+  }
+}
+if {$stages == 0} {
+  fail "no set_routing_layers with signal and clock ranges in the flow"
 }
 
 # ================================================================

@@ -26,8 +26,9 @@ set row_height  0.27
 set site_width  0.054
 set margin      2.16
 
-set cell_area  0.0
-set macro_area 0.0
+set cell_area   0.0
+set macro_area  0.0
+set frame_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -36,16 +37,24 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
+  if {[$master getName] eq "fakeram7_256x256"} {
+    set frame_width [expr {[$master getWidth] / double($dbu)}]
+    incr frame_count
+  }
+}
+if {$frame_count == 0 || $frame_count % 2} {
+  error "$frame_count frame macros, an even number wanted"
 }
 
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_width  [expr {sqrt($core_area * $aspect)}]
 set core_height [expr {$core_area / $core_width}]
 
-# The frame row sets the least width (ten 256x256 macros and five 13 um
-# channels, on the 48 nm grid), and the bands from south to north the least
-# height
-set frame_row      [expr {10 * 33.264 + 5 * 13.008}]
+# The frame row sets the least width (two 256x256 macros and one 13 um
+# channel a frame, on the 48 nm grid), and the bands from south to north the
+# least height
+set frame_pitch    [expr {ceil($frame_width / 0.048 - 1e-6) * 0.048}]
+set frame_row      [expr {$frame_count * $frame_pitch + $frame_count / 2 * 13.008}]
 set table_band     54.77
 set frame_band     84.00
 set head_band      65.00
@@ -61,8 +70,8 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, %d frame macros, core %.2f x %.2f um" \
+  $cell_area $macro_area $frame_count $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -159,6 +168,9 @@ proc macro_size {inst} {
 # Table band
 # ================================================================
 
+# Each channel is kept as {name box macros} for its fence
+set channels {}
+
 # Segment table: two rows of two turned macros, pins facing the channel
 set table_channel 14.064
 set segments [macros_of fakeram7_2048x39]
@@ -174,6 +186,8 @@ foreach inst $segments index {0 1 2 3} {
   }
 }
 set table_top [expr {$core_bottom + 2 * $segment_width + $table_channel}]
+lappend channels table [list $core_left [expr {$core_bottom + $segment_width}] \
+  [expr {$core_left + 2 * $segment_height}] [expr {$core_bottom + $segment_width + $table_channel}]] $segments
 
 # Heap levels 6 and 7 stacked on the east edge, pins facing the heap logic
 set heap_y $core_bottom
@@ -204,6 +218,8 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
   place_at [lindex $frames [expr {2 * $pair}]] $x $table_top $west_orient
   set x [expr {$x + $frame_width + $frame_channel}]
   place_at [lindex $frames [expr {2 * $pair + 1}]] $x $table_top $east_orient
+  lappend channels frame_$pair [list [expr {$x - $frame_channel}] $table_top $x [expr {$table_top + $frame_height}]] \
+    [lrange $frames [expr {2 * $pair}] [expr {2 * $pair + 1}]]
 }
 set frame_top [expr {$table_top + $frame_height}]
 
@@ -227,9 +243,11 @@ foreach inst $banks index {0 1 2 3 4 5 6 7} {
     place_at $inst $x [expr {$frame_top + $bank_width + $bitmap_channel}] $upper_orient
   }
 }
+lappend channels bitmap [list $bitmap_left [expr {$frame_top + $bank_width}] \
+  $core_right [expr {$frame_top + $bank_width + $bitmap_channel}]] $banks
 
 # ================================================================
-# Halos, channels and taps
+# Taps
 # ================================================================
 
 # Taps every 25 um, with rows cut 1 um clear of each macro
@@ -237,21 +255,17 @@ set halo 1.0
 tapcell -distance 25 -tapcell_master $env(TAP_CELL) -endcap_master $env(TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo
 
-# Soft blockages keep logic out of the channels but let buffers in
-proc soft_blockage {x1 y1 x2 y2} {
-  set blockage [odb::dbBlockage_create $::block \
-    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] \
-    [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]]
+# ================================================================
+# Channels
+# ================================================================
+
+# The placer does not see these soft blockages. They mark the channels for the
+# resizer, and placement turns each into a fence once the cells have places.
+foreach {name box macros} $channels {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
   $blockage setSoft
 }
-
-for {set pair 0} {$pair < $pair_count} {incr pair} {
-  set x [expr {$core_left + $pair * (2 * $frame_width + $frame_channel) + $frame_width}]
-  soft_blockage $x $table_top [expr {$x + $frame_channel}] $frame_top
-}
-soft_blockage $core_left [expr {$core_bottom + $segment_width}] \
-  [expr {$core_left + 2 * $segment_height}] [expr {$core_bottom + $segment_width + $table_channel}]
-soft_blockage $bitmap_left [expr {$frame_top + $bank_width}] \
-  $core_right [expr {$frame_top + $bank_width + $bitmap_channel}]
+puts "floorplan: [expr {[llength $channels] / 3}] channels"
 
 write_stage floorplan

@@ -6,9 +6,20 @@
 # Libraries
 # ================================================================
 
-# Slow corner only: setup is repaired here, hold after the clock tree
-foreach lib [concat $env(SLOW_CELL_LIBS) $env(MACRO_LIBS)] {
-  read_liberty $lib
+# Slow corner only until the clock tree, then the fast corner too for hold.
+# The macros have one view, which serves both.
+if {[info exists env(FAST_CELL_LIBS)]} {
+  define_corners slow fast
+  foreach lib [concat $env(SLOW_CELL_LIBS) $env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $env(FAST_CELL_LIBS) $env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $env(SLOW_CELL_LIBS) $env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 # ================================================================
@@ -47,4 +58,37 @@ proc remove_idle_ties {} {
       break
     }
   }
+}
+
+# Buffers and inverters from repair join a fence when their input and every
+# load lie in it, so that the legalizer does not push them out of the channel
+proc adopt_buffers {} {
+  set adopted 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      set groups {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst} {
+            dict set groups [[$other getInst] getGroup] 1
+          }
+        }
+        if {[llength [$net getBTerms]]} {
+          dict set groups NULL 1
+        }
+      }
+      set groups [dict keys $groups]
+      if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+        [lindex $groups 0] addInst $inst
+        incr adopted
+        set changed 1
+      }
+    }
+  }
+  return $adopted
 }
