@@ -128,14 +128,34 @@ the left and right children of one parent sharing an address. A level-6
 word adds 18 bits of subtree state: the occupancy of its two children
 and the larger child's score with its side, so a level-6 step decides
 without reading level 7 first. An operation takes one level per cycle,
-and a new one may start every second cycle. The replace step compares
-the item with both registered children and selects one of three, which
-is a one-cycle loop.
+and a new one starts every fourth cycle, so that a level-6 read never
+meets a write of the operation ahead in one macro. A rebuild pushes at
+most one segment every four cycles, so a full rebuild takes at most
+about 33,000 cycles, which is short against the timestamp tick. The
+replace step compares the item with both registered children and selects
+one of three, which is a one-cycle loop.
+
+The subtree state is kept in flops (the occupancy of levels 6 and 7,
+192 bits), and the level-6 words hold only the entry. Pop is replace
+with an empty item, and the scheduler uses push, pop and clear.
+
+2.5 Size
+--------
+
+The size parameter was set from synthesis at four heads. The first full
+synthesis gave 92,127 cells, but the relocator's CRC check was then an
+unpipelined chain that missed the clock by 4.5 ns, and synthesis
+relaxed the whole clock around it. Once that and the other late paths
+were cut, the same synthesis gave 85,302 cells at four heads (runs/,
+commit 7bbe785), with each head about 6,900 cells. Three heads come
+nearest to 80,000 cells, so ``NUM_HEADS`` is 3 and the pool has four
+frames (eight 256x256 macros, 24 macros in all). Hints 0 and 3 share
+head 0.
 
 3 Memories
 ==========
 
-The 26 macros are listed below. Every macro has one read-write port and
+The macros are listed below. Every macro has one read-write port and
 is enabled only in a cycle with an access. The macros have typical-only
 timing views, so their arcs carry a 10% derate, and every figure that
 rests on them is an estimate.
@@ -143,15 +163,16 @@ rests on them is an estimate.
 ============== ==================== ===== ======================= ==========
 Use            Macro                Count Size (um)               SRAM power
 ============== ==================== ===== ======================= ==========
-Page frames    fakeram7_256x256     10    33.25 x 84.0            6.0 mW
+Page frames    fakeram7_256x256     8     33.25 x 84.0            6.0 mW
 Bitmap window  fakeram_256x64       8     16.72 x 42.0            2.0 mW
 Segment table  fakeram7_2048x39     4     20.33 x 166.6           4.0 mW
 Heap level 6   fakeram_32x46        2     6.08 x 11.2             0.5 mW
 Heap level 7   fakeram7_64x28       2     14.63 x 6.0             0.5 mW
 ============== ==================== ===== ======================= ==========
 
-The macros cover about 47,400 um2 and draw 94 mW at one access per
-cycle (60 + 16 + 16 + 1 + 1). fakeram7_64x28 ships no simulation model,
+With three heads (four frames) the 24 macros cover about 41,800 um2
+and draw 82 mW at one access per cycle (48 + 16 + 16 + 1 + 1). Each
+further head adds a frame of two macros (5,590 um2, 12 mW). fakeram7_64x28 ships no simulation model,
 so the project supplies one (tb/macros/fakeram7_64x28.sv).
 
 4 Clocks and modes
@@ -240,8 +261,11 @@ Signals use M1 to M7. M8 and M9 carry only power.
 
 Every register bank has a load enable, and each unit has a root clock
 gate at the unit, so that at least 92% of the flops are behind clock
-gates. An idle head holds its aligner and CRC inputs still. In idle only
-the put parser's first stage listens for control packets.
+gates. Where a gate leaves logic toggling, the logic's inputs are held
+still instead, as in the signal gating of idle slices that "Power
+Optimization in a Parallel Multiplier Using Voltage Islands" (section II)
+describes: an idle head holds its aligner and CRC inputs still. In idle
+only the put parser's first stage listens for control packets.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps and an
 M8 and M9 mesh under a 50 um bump array with VDD and VSS alternating.
