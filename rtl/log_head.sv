@@ -688,7 +688,8 @@ module log_head
   logic [2:0]  st_push_kind;
   logic [15:0] st_push_value;
 
-  assign seg_req = ~seg_valid & (st_count == 2'd0);
+  // Draw a segment only for a waiting record, so a reset or an idle head holds no grant
+  assign seg_req = ~seg_valid & cand_valid & (st_count == 2'd0);
 
   always_comb begin
     st_push       = 1'b0;

@@ -451,6 +451,8 @@ module relocator
   logic        late_go;
   logic        check_go;
   logic        discard_go;
+  logic        stale_beat;
+  logic        discarding;
   logic        slot_go;
   logic        data_ok;
   logic        pad_go;
@@ -475,10 +477,13 @@ module relocator
   assign base_ok     = active & ~frozen & ~p_fill & ~late_valid & p_valid;
   assign fill_go     = active & p_fill & credit_ok;
   assign late_go     = active & late_valid & ~p_fill;
-  assign discard_go  = base_ok & discard_page;
-  assign slot_go     = base_ok & ~discard_page & slot_beat;
-  assign check_go    = base_ok & ~discard_page & ~slot_beat & (p_beat == 9'd0) & ~p_checked;
-  assign data_ok     = base_ok & ~discard_page & ~slot_beat & ((p_beat != 9'd0) | p_checked);
+  // Beats of a page that was never opened are the tail of an aborted victim's page
+  assign stale_beat  = ~page_open & ~discard_page & (p_beat != 9'd0);
+  assign discarding  = discard_page | stale_beat;
+  assign discard_go  = base_ok & discarding;
+  assign slot_go     = base_ok & ~discarding & slot_beat;
+  assign check_go    = base_ok & ~discarding & ~slot_beat & (p_beat == 9'd0) & ~p_checked;
+  assign data_ok     = base_ok & ~discarding & ~slot_beat & ((p_beat != 9'd0) | p_checked);
   assign pad_go      = data_ok & ((p_mode == M_PAD) | ((p_mode == M_HEADER) & header_void));
   assign start_go    = data_ok & (p_mode == M_HEADER) & ~header_void & ~header_wait & ~drop_page
                      & window_ok & record_ok & credit_ok;
@@ -536,7 +541,7 @@ module relocator
   logic       slot_fail_now;
   logic [10:0] words_left;
 
-  assign trunc_now     = consume & p_end & p_last & (p_beat != 9'd511) & ~discard_page;
+  assign trunc_now     = consume & p_end & p_last & (p_beat != 9'd511) & ~discarding;
   assign slot_fail_now = slot_go & ~drop_page & (p_beat == 9'd511) & (slot_bad | slot_mismatch);
   assign words_left    = slot_beat ? 11'd0 : (11'd2036 - {p_beat, 2'b00});
 
@@ -567,7 +572,7 @@ module relocator
       pages_done <= 15'd0;
     else if (idle && victim_valid)
       pages_done <= 15'd0;
-    else if (consume && p_end)
+    else if (consume && p_end && !stale_beat)
       pages_done <= pages_done + 15'd1;
   end
 
@@ -1223,7 +1228,7 @@ module relocator
   assign switch_request  = page_window_request;
   assign need_finish0    = half_taken[0] & ~half_finished[0];
   assign need_finish1    = half_taken[1] & ~half_finished[1];
-  assign abort_finish    = abort_pending & ~out_valid;
+  assign abort_finish    = abort_pending & ~out_valid & ~idle;
 
   // Finish half 0 before the first record of half 1 is judged
   always_comb begin
