@@ -297,7 +297,9 @@ that the host can restore the table after a reset.
 
 A rebuild clears the heap, then reads all 8,192 entries and pushes the
 score of every sealed segment that is neither the victim in progress nor
-the one already chosen to follow it. The score is
+the one already chosen to follow it. A rebuild ends within 40,000
+cycles of its request, and the heap count in STATUS is final only then.
+The score is
 
     ``score = benefit(u) * min(age, 127)``
 

@@ -170,6 +170,7 @@ package otaru_model;
       result = '0;
       result[12:0]  = length[12:0];
       result[17:16] = hint[1:0];
+      result[24]    = 1'b1;
       result[63:32] = sequence_number;
       return result;
     endfunction

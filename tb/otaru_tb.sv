@@ -445,9 +445,10 @@ module otaru_tb;
       join_none
   endtask
 
-  // idx_ and vic_ take transfers from the first cycle after release
+  // Reset ends on the fourth rising edge after release, and vic_ takes transfers in the cycle after it
   task automatic check_first_cycle();
     int late;
+    repeat (4) @(posedge clk_core);
     @(negedge clk_core);
     #0.01;
     if (vic_tready !== 1'b1) begin
@@ -456,7 +457,7 @@ module otaru_tb;
         @(negedge clk_core);
         late++;
       end
-      fail($sformatf("vic_tready low in the first cycle after core reset, high %0d cycles later", late));
+      fail($sformatf("vic_tready low in the cycle after the end of core reset, high %0d cycles later", late));
     end
   endtask
 
@@ -966,14 +967,18 @@ module otaru_tb;
         send(put(new_key(), index % 4, 500));
       wait_notice(NOTE_LOW_WATER, 1);
       put_hold = 1;
-      grant(2);
+      for (int index = 0; index < 2; index++)
+        send_urgent(grant_packet(next_segment++));
+      while (put_urgent.size() != 0 || put_current != null)
+        @(posedge clk_core);
+      put_hold = 0;
+      wait_sent();
       item = read_packet(REG_STATUS);
       item.expect_set = 1;
       item.expect_value = 64'(num_heads);
       item.expect_mask = 64'hF;
-      send_urgent(item);
+      send(item);
       wait_readbacks();
-      put_hold = 0;
       drain();
       if (board.notices(NOTE_LOW_WATER) != 1)
         fail($sformatf("%0d low-water notices, expected 1", board.notices(NOTE_LOW_WATER)));
@@ -1266,10 +1271,10 @@ module otaru_tb;
     seals.delete();
     wait_sent();
 
-    // Recompute the order from the bench's table
+    // Recompute the order from the bench's table; the count is final 40,000 cycles after the request
     send(write_packet(REG_CONTROL, 2));
     wait_sent();
-    wait_cycles(12000);
+    wait_cycles(40000);
     item = read_packet(REG_STATUS);
     item.expect_set = 1;
     item.expect_value = 64'((count > 255) ? 255 : count) << 8;

@@ -316,7 +316,7 @@ package otaru_tb_pkg;
       page = cursor / RECORD_WORDS;
       if (!slots_used.exists(page))
         slots_used[page] = 0;
-      if (slots_used[page] == SLOTS) begin
+      if (slots_used[page] == SLOTS || cursor % RECORD_WORDS == RECORD_WORDS - 1) begin
         page++;
         cursor = page * RECORD_WORDS;
         slots_used[page] = 0;
@@ -911,8 +911,8 @@ package otaru_tb_pkg;
           fail($sformatf("page %0d/%0d slot %0d offset %0d, records end at word %0d", segment, page, slot, entry[10:0], position));
           position = int'(entry[10:0]);
         end
-        if (position >= RECORD_WORDS) begin
-          fail($sformatf("page %0d/%0d slot %0d starts past word 2039", segment, page, slot));
+        if (position >= RECORD_WORDS - 1) begin
+          fail($sformatf("page %0d/%0d slot %0d starts past word 2038", segment, page, slot));
           break;
         end
         start_location = location(segment, page, slot);
@@ -1010,8 +1010,10 @@ package otaru_tb_pkg;
       rec.dead = trailer[32];
       if (rec.length > MAX_LENGTH)
         fail($sformatf("record %08h has length %0d", where, rec.length));
-      if (header[15:13] != 0 || header[31:18] != 0)
+      if (header[15:13] != 0 || header[23:18] != 0 || header[31:25] != 0)
         fail($sformatf("record %08h header %016h has reserved bits set", where, header));
+      if (header[24] !== 1'b1)
+        fail($sformatf("record %08h header %016h lacks the marker bit", where, header));
       if (rec.length % 8 != 0 && (words[1 + rec.value_words()] >> (8 * (rec.length % 8))) != 0)
         fail($sformatf("record %08h value not zero past its length", where));
       if (trailer[63:33] != 0)
@@ -1045,7 +1047,7 @@ package otaru_tb_pkg;
       if (head < 0)
         return;
       seal_words = first_seal_words(head, num_heads);
-      full = state.carry_open || fill >= RECORD_WORDS;
+      full = state.carry_open || fill >= RECORD_WORDS - 1;
       cause = full || used >= ((segment == 8191 && page == 16383) ? 31 : 32) || idle_seal_used || early_seal_excused;
       foreach (flush_marks[position])
         if (flush_marks[position] >= max_index)
