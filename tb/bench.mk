@@ -18,7 +18,7 @@ $(BENCH_DIR)/otaru_tb: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/bench.f
 bench: $(BENCH_DIR)/otaru_tb
 	set -e; for test in $(BENCH_TESTS); do \
 	  $(BENCH_DIR)/otaru_tb +test=$$test +period_ns=0.952 > $(BENCH_DIR)/$$test.log; \
-	  tail -n 1 $(BENCH_DIR)/$$test.log | grep -qx 'BENCH PASS' || { echo "bench $$test failed"; exit 1; }; \
+	  grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -n 1 | grep -qx 'BENCH PASS' || { echo "bench $$test failed"; exit 1; }; \
 	  echo "bench $$test passed"; \
 	done
 

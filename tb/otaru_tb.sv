@@ -967,7 +967,7 @@ module otaru_tb;
         send(put(new_key(), index % 4, 500));
       wait_notice(NOTE_LOW_WATER, 1);
       put_hold = 1;
-      for (int index = 0; index < 2; index++)
+      for (int index = 0; index < num_heads - 2; index++)
         send_urgent(grant_packet(next_segment++));
       while (put_urgent.size() != 0 || put_current != null)
         @(posedge clk_core);

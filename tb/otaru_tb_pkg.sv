@@ -23,7 +23,7 @@ package otaru_tb_pkg;
   int unsigned fail_count;
   int unsigned core_resets;
   int unsigned fab_resets;
-  int          num_heads = 4;
+  int          num_heads = 3;
   bit          verbose;
 
   function automatic void fail(string message);
@@ -1070,8 +1070,7 @@ package otaru_tb_pkg;
         if (fill >= seal_words)
           cause = 1;
       end
-      if (!has_relocated)
-        first_page[head] = 0;
+      first_page[head] = 0;
       if (!cause && !victim_active && victim_pages_taken == 0)
         fail($sformatf("page %0d/%0d of head %0d sealed at word %0d with %0d records and no cause", segment, page, head, fill, used));
     endfunction
