@@ -5,7 +5,7 @@
 module otaru
   import otaru_pkg::*;
 #(
-  parameter int NUM_HEADS = 4
+  parameter int NUM_HEADS = 3
 ) (
   // Clocks, resets and test
   input  logic         clk_core,
