@@ -43,6 +43,11 @@ set_clock_gating -cells $env(CLOCK_GATE_CELL) -min_bits 8
 
 read_sdc -read_dir $env(SIGNOFF_DIR) $env(FUNC_SDC)
 
+# Synthesis alone sees a larger uncertainty, because it spends whatever slack
+# its own estimate shows on area (slower adders, unbuffered fan-out) and
+# placement then finds the paths short. The committed SDC keeps 30 ps.
+set_clock_uncertainty -setup [expr {30 + $env(SYNTH_MARGIN)}] [all_clocks]
+
 # ================================================================
 # Build and reports
 # ================================================================

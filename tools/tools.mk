@@ -13,3 +13,10 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; poppy --version; 
 
 # Clock summary line of the synthesis log
 SYNTH_SUMMARY = grep -h "FLOW-040"
+
+# Tracks over the adjusted capacity and full edges, from a global route log
+GRT_OVERFLOW = sh tools/grt_overflow.sh
+
+# Extraction of a routed layout that still has router faults warns on them,
+# so that its timing can be read, where by default it keeps no parasitics
+EXTRACT_OPTIONS = -for_timing
