@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 
 TOP       ?= otaru
-NUM_HEADS ?= 4
+NUM_HEADS ?= 3
 THREADS   ?= 8
 BUILD     ?= build
 OUT       := $(BUILD)/$(TOP)
@@ -27,6 +27,8 @@ MACRO_LIBS      := $(MACROS:%=$(LIB_DIR)/%.lib)
 TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS       := $(VTS:%=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_%_1x_220121a.lef)
 MACRO_LEFS      := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+CELL_GDS        := $(VTS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
+LAYER_TECH      := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TAP_CELL        := TAPCELL_ASAP7_75t_R
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 
@@ -45,18 +47,23 @@ LIMITS_FILE := signoff/otaru.limits.toml
 SIGNOFF_DIR := /opt/signoff
 FLOW_DIR    := flow
 
+# Setup margin that synthesis alone adds to the clock uncertainty, since it
+# trades any slack its estimate sees for area
+SYNTH_MARGIN ?= 200
+
 export TOP NUM_HEADS THREADS PLATFORM_DIR SLOW_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS \
        MACRO_LEFS TAP_CELL CLOCK_GATE_CELL DONT_USE RTL_FILES FUNC_SDC LIMITS_FILE \
-       SIGNOFF_DIR FLOW_DIR
+       SIGNOFF_DIR FLOW_DIR SYNTH_MARGIN
 
 SYNTH_DIR     := $(OUT)/synth
 FLOORPLAN_DIR := $(OUT)/floorplan
 PLACE_DIR     := $(OUT)/place
 CTS_DIR       := $(OUT)/cts
 ROUTE_DIR     := $(OUT)/route
+FINAL_DIR     := $(OUT)/final
 NETLIST       := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan place cts route grt picture check-floorplan versions FORCE
+.PHONY: all synth floorplan place cts route grt final power-feeds picture check-floorplan versions FORCE
 all: place
 
 include tools/tools.mk
@@ -87,7 +94,7 @@ $(BUILD):
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE | $(BUILD)
-	$(call hash_inputs,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(NUM_HEADS) $(CLOCK_GATE_CELL) $(LAYOUT_SETTINGS))
+	$(call hash_inputs,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(NUM_HEADS) $(SYNTH_MARGIN) $(CLOCK_GATE_CELL) $(LAYOUT_SETTINGS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	SYNTH_DIR=$(SYNTH_DIR) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -148,8 +155,8 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	  $(PNR) $(FLOW_DIR)/cts_repair.tcl > $(@D)/cts_repair.log 2>&1 || (tail -20 $(@D)/cts_repair.log; exit 1)
 	@grep -h "^cts:" $(@D)/cts.log $(@D)/cts_repair.log; cat $(@D)/slack.rpt
 
-# Global routing, then detailed routing once the global routes overflow
-# nowhere and setup is nearly met
+# Global routing, then detailed routing once no global route edge is full
+# and setup is missed by 50 ps at most
 route: $(ROUTE_DIR)/route.odb
 grt: $(ROUTE_DIR)/grt.odb
 
@@ -164,9 +171,31 @@ $(ROUTE_DIR)/grt.odb: $(ROUTE_DIR)/inputs.sha256
 	@grep -h "^grt:" $(@D)/grt.log; cat $(@D)/slack.rpt
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/grt.odb
-	STAGE_DIR=$(@D) STAGE_IN=$< FAST_CELL_LIBS="$(FAST_CELL_LIBS)" \
+	overflow=$$($(GRT_OVERFLOW) $(@D)/grt.log) && \
+	STAGE_DIR=$(@D) STAGE_IN=$< FAST_CELL_LIBS="$(FAST_CELL_LIBS)" GRT_OVERFLOW="$$overflow" \
+	  EXTRACT_OPTIONS="$(EXTRACT_OPTIONS)" \
 	  $(PNR) $(FLOW_DIR)/detail_route.tcl > $(@D)/route.log 2>&1 || (grep "^route:" $(@D)/route.log; exit 1)
-	@grep -h "^route:" $(@D)/route.log
+	@grep -h "^route:" $(@D)/route.log; cat $(@D)/route_slack.rpt
+
+# ================================================================
+# Final layout
+# ================================================================
+
+# The routed DEF, and the GDS streamed from it with the platform's layer map
+# and the cell layouts
+final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
+
+$(FINAL_DIR)/$(TOP).def: $(ROUTE_DIR)/route.odb
+	@mkdir -p $(@D)
+	cp $(ROUTE_DIR)/route.def $@
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def $(FLOW_DIR)/gds_merge.py
+	python3 $(FLOW_DIR)/gds_merge.py --tech $(LAYER_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --top $(TOP) $< $@
+
+# Bump feed points of the final die for the sign-off IR check, committed
+power-feeds: $(FINAL_DIR)/$(TOP).def
+	python3 $(FLOW_DIR)/power_feeds.py $< signoff/$(TOP)_power.toml
 
 # ================================================================
 # Picture

@@ -80,9 +80,11 @@ proc is_buffer {inst} {
 }
 
 set frame_count 0
+set bank_count 0
 foreach macro $macros {
-  if {[[$macro getMaster] getName] eq "fakeram7_256x256"} {
-    incr frame_count
+  switch [[$macro getMaster] getName] {
+    fakeram7_256x256 { incr frame_count }
+    fakeram_256x64   { incr bank_count }
   }
 }
 set fences {}
@@ -113,9 +115,10 @@ foreach region [$block getRegions] {
   }
   lappend fences [list [$region getName] $box $facing $members]
 }
-set wanted [expr {$frame_count / 2 + 2}]
+# One fence for each frame pair and each bitmap pair, and one for the table
+set wanted [expr {$frame_count / 2 + $bank_count / 2 + 1}]
 if {[llength $fences] != $wanted} {
-  fail "[llength $fences] channel fences, $wanted wanted for $frame_count frame macros"
+  fail "[llength $fences] channel fences, $wanted wanted for $frame_count frame and $bank_count bitmap macros"
 }
 if {[llength [$block getBlockages]]} {
   fail "[llength [$block getBlockages]] placement blockages, which the placer does not see"

@@ -62,7 +62,7 @@ detailed_placement
 
 # The SRAM clock pins leave the nets before the tree, so that the builder
 # does not give them a macro tree of their own that clocks them far from
-# their registers. They join the register tree after it.
+# their registers. They get feeders of their own after it.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -79,58 +79,111 @@ puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins off the tree"
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
   -max_skew 25 -sink_clustering_size 24
 
-# The register tree's leaf nets under a root net, through tree buffers
-proc leaf_nets {root} {
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    set has_sink 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        set output [$inst findITerm Y]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      } else {
-        set has_sink 1
-      }
-    }
-    if {$has_sink} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
+# ================================================================
+# SRAM clock feeders
+# ================================================================
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+# Every macro gets a feeder of its own beside its clock pin, fed from the tree
+# net whose arrival plus the feeder and its wire best meets the mean register
+# arrival. A macro pin hung straight on a leaf drew up to 100 um of bare wire
+# and arrived anywhere from 190 to 1,090 ps.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc fence_at {x y} {
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
     }
   }
   return ""
 }
 
-foreach {iterm root} $sram_clocks {
-  lassign [[$iterm getInst] getLocation] macro_x macro_y
-  set box [[$iterm getInst] getBBox]
-  set best $root
-  set best_distance inf
-  foreach net [leaf_nets $root] {
-    set driver [driver_of $net]
-    if {$driver eq ""} continue
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - [$box xMin]) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+# The feeder stands 2 um outside the macro edge nearest the pin
+proc beside_pin {iterm} {
+  set macro [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set step [expr {2 * $::dbu}]
+  set gaps [list [expr {$x - [$macro xMin]}] west [expr {[$macro xMax] - $x}] east \
+    [expr {$y - [$macro yMin]}] south [expr {[$macro yMax] - $y}] north]
+  switch [lindex [lsort -integer -stride 2 -index 0 $gaps] 1] {
+    west  { set x [expr {[$macro xMin] - $step}] }
+    east  { set x [expr {[$macro xMax] + $step}] }
+    south { set y [expr {[$macro yMin] - $step}] }
+    north { set y [expr {[$macro yMax] + $step}] }
   }
-  $iterm connect $best
+  return [list $x $y]
 }
-puts "cts: SRAM clock pins hung on the nearest leaf of their register tree"
+
+# A macro far from its unit's clock gate (the segment table and bitmap banks
+# lie up to 400 um from theirs) gets a copy of that gate beside it instead,
+# with the same enable, fed from the ungated tree. Buffering the gated net over
+# such a distance left those macros 90 to 200 ps late.
+set sram_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set clock_root [[$block findBTerm clk_core] getNet]
+set far_gate 60.0
+set sram_nets {}
+set index 0
+foreach {iterm root} $sram_clocks {
+  lassign [beside_pin $iterm] x y
+  set gate [driver_of $root]
+  set distance 0.0
+  if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+  }
+  if {$distance > $far_gate} {
+    set feeder [odb::dbInst_create $block [$gate getMaster] "sram_clock_gate_$index"]
+    foreach pin {ENA SE} {
+      [$feeder findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    lappend sram_nets $iterm $clock_root $feeder CLK GCLK 45.0
+  } else {
+    set feeder [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$index"]
+    lappend sram_nets $iterm $root $feeder A Y 30.0
+  }
+  $feeder setLocation $x $y
+  $feeder setPlacementStatus PLACED
+  set group [fence_at $x $y]
+  if {$group ne ""} {
+    $group addInst $feeder
+  }
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$feeder findITerm [lindex $sram_nets end-1]] connect $net
+  $iterm connect $net
+  incr index
+}
+
+# Two passes, the second correcting each feeder by its own miss
+set core_mean [mean_arrival clk_core]
+set targets {}
+foreach {iterm root feeder input output delay} $sram_nets {
+  dict set targets $feeder $core_mean
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  foreach {iterm root feeder input output delay} $sram_nets {
+    set pin [$feeder findITerm $input]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect [choose_feed $root $feeder $delay [dict get $targets $feeder]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach {iterm root feeder input output delay} $sram_nets {
+    set miss [expr {[rise_arrival $iterm] - $core_mean}]
+    dict set targets $feeder [expr {[dict get $targets $feeder] - $miss}]
+    set worst [expr {max($worst, abs($miss))}]
+  }
+  puts [format "cts: SRAM clock feeders pass %d, register mean %.1f ps, widest miss %.1f ps" $pass $core_mean $worst]
+}
+puts "cts: [llength [lsearch -all -glob [lmap {a b feeder c d e} $sram_nets {$feeder getName}] sram_clock_gate_*]] SRAM clock gates copied beside their macros"
 
 write_stage cts_tree

@@ -2,7 +2,7 @@
 # cts_repair.tcl  Port register balance and repair behind the tree
 # ----------------------------------------------------------------
 
-# The port budgets count from the mean arrival at the port registers once the
+# The port budgets count from the mean clock arrival at the registers once the
 # tree is built. The constraints are read in a session of their own, because
 # read again over the ideal ones they kept the ideal input delays.
 set ::clock_tree_built 1
@@ -19,48 +19,37 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
+set dbu   [$block getDbUnitsPerMicron]
 
 # ================================================================
 # Port register balance
 # ================================================================
 
-# Registers within four cells of a stream or AXI4 port, forward from inputs
-# and backward from outputs
+# Port registers are found as sign-off finds them, by the timing graph: the
+# registers that an input port reaches and those that drive an output port,
+# through the port buffers and the gates at the top. Each is kept with its
+# interface, named by the port prefix.
 proc port_registers {} {
   set found {}
-  foreach bterm [$::block getBTerms] {
-    if {![regexp {^(put|idx|page|vic|axi)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set nets [list [$bterm getNet]]
-    for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
-      set next {}
-      foreach net $nets {
-        foreach iterm [$net getITerms] {
-          if {$forward != [$iterm isInputSignal]} continue
-          set inst [$iterm getInst]
-          set master [$inst getMaster]
-          if {[$master isBlock]} continue
-          if {[$master isSequential]} {
-            dict set found [$inst getName] 1
-            continue
-          }
-          foreach term [$inst getITerms] {
-            if {[$term getNet] ne "NULL" && ($forward ? [$term isOutputSignal] : [$term isInputSignal])} {
-              lappend next [$term getNet]
-            }
-          }
-        }
+  foreach interface {put idx page vic axi scan} {
+    set pattern [expr {$interface eq "scan" ? "scan_*" : "${interface}_*"}]
+    set inputs  [get_ports -quiet -filter "direction == input" $pattern]
+    set outputs [get_ports -quiet -filter "direction == output" $pattern]
+    if {$interface eq "scan"} {
+      set inputs [get_ports -quiet scan_in*]
+    }
+    set pins {}
+    if {[llength $inputs]} {
+      lappend pins {*}[get_fanout -from $inputs -endpoints_only -flat]
+    }
+    if {[llength $outputs]} {
+      lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell]} {
+        dict set found [get_full_name $cell] $interface
       }
-      set nets $next
     }
   }
   return $found
@@ -71,9 +60,10 @@ proc port_arrivals {registers} {
   set arrivals {}
   foreach clock {clk_core clk_fab} {
     set sinks [::clock_arrival::sinks $clock]
+    set ::register_mean($clock) [mean_of $sinks]
     set corner [lindex [dict keys $sinks] 0]
     foreach {pin time} [dict get $sinks $corner] {
-      set name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+      set name [get_full_name [get_cells -of_objects $pin]]
       if {[dict exists $registers $name]} {
         dict set arrivals $clock $pin $time
       }
@@ -84,26 +74,122 @@ proc port_arrivals {registers} {
 
 proc report_port_skew {arrivals label} {
   dict for {clock pins} $arrivals {
-    set times [dict values $pins]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set spread [expr {max([tcl::mathfunc::max {*}$times] - $mean, $mean - [tcl::mathfunc::min {*}$times])}]
-    puts [format "cts: %s port registers on %s, %d, mean %.1f ps, widest %.1f ps off" \
-      $label $clock [llength $times] $mean $spread]
+    set mean $::register_mean($clock)
+    set by_interface {}
+    dict for {pin time} $pins {
+      set interface [dict get $::registers [get_full_name [get_cells -of_objects $pin]]]
+      dict lappend by_interface $interface [expr {$time - $mean}]
+    }
+    dict for {interface offsets} $by_interface {
+      set widest [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+      puts [format "cts: %s port registers of %s on %s, %d, register mean %.1f ps, %.1f to %.1f ps off, widest %.1f" \
+        $label $interface $clock [llength $offsets] $mean [tcl::mathfunc::min {*}$offsets] \
+        [tcl::mathfunc::max {*}$offsets] $widest]
+    }
   }
 }
+
+proc mean_of {sinks} {
+  set pins [dict get $sinks [lindex [dict keys $sinks] 0]]
+  expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}
+}
+
+# ================================================================
+# Unit clock gates
+# ================================================================
+
+# The builder balances the gated branches against the free ones only roughly.
+# A unit root gate whose registers arrive over 15 ps late moves its clock pin
+# one level up the tree, and one over 15 ps early gets a delay buffer there.
+set core_sinks [dict get [set sinks [::clock_arrival::sinks clk_core]] [lindex [dict keys $sinks] 0]]
+set core_mean [mean_of $sinks]
+set raised 0
+set slowed 0
+foreach gate [$block getInsts] {
+  if {![string match *.u_clock_gate.u_icg [$gate getName]]} continue
+  set output [$gate findITerm GCLK]
+  if {[$output getNet] eq "NULL"} continue
+  set times {}
+  foreach pin [get_fanout -from [sta::db_to_sta_pin $output] -endpoints_only -flat] {
+    if {[dict exists $core_sinks $pin]} {
+      lappend times [dict get $core_sinks $pin]
+    }
+  }
+  if {![llength $times]} continue
+  set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $core_mean}]
+  set clock_pin [$gate findITerm CLK]
+  set feed [driver_of [$clock_pin getNet]]
+  if {$offset > 15 && $feed ne "" && [string match BUF* [[$feed getMaster] getName]]} {
+    set upper [[$feed findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr raised
+  } elseif {$offset < -15} {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list [get_full_name [sta::db_to_sta_pin $clock_pin]]] \
+      -buffer_name gate_balance -net_name gate_balance
+    incr slowed
+  }
+  puts [format "cts: %s registers %.1f ps off the mean" [$gate getName] $offset]
+}
+puts "cts: $raised unit clock gates raised a level, $slowed delayed"
+estimate_parasitics -placement
+
+# ================================================================
+# SRAM clock feeders
+# ================================================================
+
+# A macro still over 20 ps early gets BUFx4f delay buffers in series behind
+# its feeder, one for each 20 ps, in the feeder's fence. Correcting the feeder
+# choice by its own miss was tried first, and 43 of its 48 moves left the
+# macro further off the mean, because a feeder's long input wire slows the net
+# it joins.
+set core_mean [mean_arrival clk_core]
+set feeders {}
+set delays 0
+foreach inst [$block getInsts] {
+  if {![string match sram_clock_* [$inst getName]]} continue
+  foreach iterm [[[output_of $inst] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend feeders $iterm $inst
+    }
+  }
+}
+foreach {macro_pin feeder} $feeders {
+  set early [expr {$core_mean - [rise_arrival $macro_pin]}]
+  set count [expr {int(round($early / 20.0))}]
+  set pin_name [get_full_name [sta::db_to_sta_pin $macro_pin]]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $pin_name] \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay
+    set buffer [driver_of [$macro_pin getNet]]
+    $buffer setLocation {*}[$feeder getLocation]
+    if {[$feeder getGroup] ne "NULL"} {
+      [$feeder getGroup] addInst $buffer
+    }
+    incr delays
+  }
+}
+set feeders [lmap {macro_pin feeder} $feeders {set macro_pin}]
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $delays SRAM clock delay buffers"
 
 set registers [port_registers]
 set arrivals [port_arrivals $registers]
 report_port_skew $arrivals before
 
 # Early registers get a delay buffer on their clock pin, and late ones move to
-# the input net of their leaf buffer, one tree level up. The window is 20 ps
-# either side of the mean, inside the 30 ps that sign-off allows.
-set window 20
+# the input net of their leaf buffer, one tree level up. Only registers over
+# 35 ps off the mean are moved, inside the 5% of the period (47.6 ps on
+# clk_core) that sign-off allows. A window of 20 ps delayed 1,284 registers,
+# moved the mean itself by 2 ps and cost 260 ps of setup slack, and a second
+# and third pass raised the same bank gates again and left put registers
+# 190 ps late.
+set window 35
 set delayed 0
 set lifted 0
 dict for {clock pins} $arrivals {
-  set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  set mean $::register_mean($clock)
   dict for {pin time} $pins {
     set name [get_full_name $pin]
     if {$time < $mean - $window} {
@@ -113,7 +199,16 @@ dict for {clock pins} $arrivals {
     } elseif {$time > $mean + $window} {
       set iterm [$block findITerm $name]
       set leaf [driver_of [$iterm getNet]]
-      if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+      if {$leaf eq ""} continue
+      # A register behind a bank clock gate is lifted by raising the gate's
+      # own clock pin, once, which moves its whole group earlier
+      if {[string match ICG* [[$leaf getMaster] getName]] && ![info exists raised_gate($leaf)]} {
+        set raised_gate($leaf) 1
+        set iterm [$leaf findITerm CLK]
+        set leaf [driver_of [$iterm getNet]]
+        if {$leaf eq ""} continue
+      }
+      if {![string match BUF* [[$leaf getMaster] getName]]} continue
       set upper [[$leaf findITerm A] getNet]
       $iterm disconnect
       $iterm connect $upper
@@ -123,7 +218,8 @@ dict for {clock pins} $arrivals {
 }
 puts "cts: $delayed early port registers delayed, $lifted late ones lifted a level"
 estimate_parasitics -placement
-report_port_skew [port_arrivals $registers] after
+set arrivals [port_arrivals $registers]
+report_port_skew $arrivals after
 
 # ================================================================
 # Repair
@@ -151,5 +247,15 @@ report_worst_slack -max -digits 1 > $stage_dir/slack.rpt
 report_tns -digits 1 >> $stage_dir/slack.rpt
 report_worst_slack -min -digits 1 >> $stage_dir/slack.rpt
 report_design_area >> $stage_dir/slack.rpt
+
+set report [open $stage_dir/sram_clocks.rpt w]
+set core_mean [mean_arrival clk_core]
+puts $report [format "%-52s %9s %9s" "SRAM clock pin" "arrival" "off mean"]
+foreach macro_pin $feeders {
+  set arrival [rise_arrival $macro_pin]
+  puts $report [format "%-52s %9.1f %9.1f" "[[$macro_pin getInst] getName]/clk" $arrival [expr {$arrival - $core_mean}]]
+}
+puts $report [format "%-52s %9.1f" "register mean, clk_core" $core_mean]
+close $report
 
 write_stage cts

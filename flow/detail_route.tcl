@@ -9,24 +9,41 @@ read_stage
 read_constraints
 set_thread_count $env(THREADS)
 
-# Detailed routing is worth its hour only from a global route with no overflow
-# and setup within 50 ps
-set grt_log [open $stage_dir/grt.log]
-set text [read $grt_log]
-close $grt_log
-if {![regexp {Total overflow[^\n]*?(\d+)\s*$} [lindex [regexp -all -inline -line {.*[Oo]verflow.*} $text] end] -> overflow]} {
-  set overflow -1
-}
+# Detailed routing is worth its time only from a global route that exceeds no
+# edge's real track count and misses setup by 50 ps at most. Edges over the
+# adjusted capacity that still have free tracks are reported, not refused.
+lassign $env(GRT_OVERFLOW) adjusted full_edges
 estimate_parasitics -global_routing
 set slack [sta::worst_slack -max]
-if {$overflow != 0 || $slack < -50} {
-  puts "route: not run, overflow $overflow and worst setup slack [format %.1f $slack] ps"
+puts [format "route: global route %d tracks over the adjusted capacity, %d edges full, worst setup slack %.1f ps" \
+  $adjusted $full_edges $slack]
+if {$full_edges > 0 || $slack < -50} {
+  puts "route: not run"
   exit 1
 }
 
 set_routing_layers -signal M1-M7 -clock M4-M7
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 0
-puts "route: [llength [split [string trim [read [set channel [open $stage_dir/route_drc.rpt]]]] \n]] lines of DRC report"
-close $channel
 
+# The database and DEF are written before extraction, which drops the
+# router's patches
 write_stage route
+
+# ================================================================
+# Reports
+# ================================================================
+
+set channel [open $stage_dir/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "route: $markers DRC markers"
+
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules {*}$env(EXTRACT_OPTIONS)
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $stage_dir/route_setup_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $stage_dir/route_setup_ends.rpt
+report_checks -path_delay min -group_path_count 50 -format end > $stage_dir/route_hold_ends.rpt
+report_worst_slack -max -digits 1 > $stage_dir/route_slack.rpt
+report_tns -digits 1 >> $stage_dir/route_slack.rpt
+report_worst_slack -min -digits 1 >> $stage_dir/route_slack.rpt
+report_design_area >> $stage_dir/route_slack.rpt

@@ -156,6 +156,24 @@ proc place_at {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# A turned SRAM's M4 pins are 24 nm squares that land off the M5 tracks once
+# the macro is turned, and the router then finds no access to them. The macro
+# moves east and north by under 48 nm until its pins sit on the M5 and M4
+# tracks (offset 12 nm, pitch 48 nm).
+proc place_on_tracks {inst x y orient} {
+  place_at $inst $x $y $orient
+  set box [[lindex [lmap iterm [$inst getITerms] {
+    expr {[[$iterm getMTerm] getSigType] eq "SIGNAL" ? $iterm : [continue]}}] 0] getBBox]
+  set pitch  [expr {round(0.048 * $::dbu)}]
+  set offset [expr {round(0.012 * $::dbu)}]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set shift_x [expr {(($offset - $centre_x) % $pitch + $pitch) % $pitch}]
+  set shift_y [expr {(($offset - $centre_y) % $pitch + $pitch) % $pitch}]
+  $inst setPlacementStatus PLACED
+  place_at $inst [expr {$x + double($shift_x) / $::dbu}] [expr {$y + double($shift_y) / $::dbu}] $orient
+}
+
 # Width and height, rounded up to the grid
 proc macro_size {inst} {
   set master [$inst getMaster]
@@ -178,16 +196,16 @@ set lower_orient [orient_toward [[lindex $segments 0] getMaster] north 1]
 set upper_orient [orient_toward [[lindex $segments 0] getMaster] south 1]
 lassign [macro_size [lindex $segments 0]] segment_width segment_height
 foreach inst $segments index {0 1 2 3} {
-  set x [expr {$core_left + ($index % 2) * $segment_height}]
+  set x [expr {$core_left + ($index % 2) * ($segment_height + 0.048)}]
   if {$index < 2} {
-    place_at $inst $x $core_bottom $lower_orient
+    place_on_tracks $inst $x $core_bottom $lower_orient
   } else {
-    place_at $inst $x [expr {$core_bottom + $segment_width + $table_channel}] $upper_orient
+    place_on_tracks $inst $x [expr {$core_bottom + $segment_width + $table_channel}] $upper_orient
   }
 }
 set table_top [expr {$core_bottom + 2 * $segment_width + $table_channel}]
 lappend channels table [list $core_left [expr {$core_bottom + $segment_width}] \
-  [expr {$core_left + 2 * $segment_height}] [expr {$core_bottom + $segment_width + $table_channel}]] $segments
+  [expr {$core_left + 2 * ($segment_height + 0.048)}] [expr {$core_bottom + $segment_width + $table_channel}]] $segments
 
 # Heap levels 6 and 7 stacked on the east edge, pins facing the heap logic
 set heap_y $core_bottom
@@ -203,13 +221,16 @@ foreach master_name {fakeram7_64x28 fakeram_32x46} {
 # Frame row
 # ================================================================
 
-# Five mirrored pairs across the core, each pair facing its own channel
+# Mirrored pairs from the west edge, each pair facing its own 13 um channel.
+# The channel width is fixed rather than spread over the core, since with
+# fewer pairs than the row has room for the channels grew to 53 um and drew
+# foreign logic in. The logic takes the rest of the row in the east.
 set frames [macros_of fakeram7_256x256]
 lassign [macro_size [lindex $frames 0]] frame_width frame_height
 set pair_count [expr {[llength $frames] / 2}]
-set frame_channel [snap_down [expr {($core_width - 2 * $pair_count * $frame_width) / $pair_count}]]
-if {$frame_channel < 13.0} {
-  error [format "frame channels of %.2f um, under 13 um" $frame_channel]
+set frame_channel 13.008
+if {2 * $pair_count * $frame_width + $pair_count * $frame_channel > $core_width} {
+  error [format "frame row of %d pairs is wider than the core (%.2f um)" $pair_count $core_width]
 }
 set west_orient [orient_toward [[lindex $frames 0] getMaster] east 0]
 set east_orient [orient_toward [[lindex $frames 0] getMaster] west 0]
@@ -227,28 +248,83 @@ set frame_top [expr {$table_top + $frame_height}]
 # Bitmap banks
 # ================================================================
 
-# Two turned rows of four on the east edge of the head band, under the AXI4
-# pins, with their pins facing one channel between the rows
-set bitmap_channel 14.064
+# Four mirrored pairs of upright banks on the east edge of the head band,
+# under the AXI4 pins, each pair facing an 8 um channel. Turned banks left
+# 2,384 router faults on M4, where their pins meet the macros' own supply
+# bars. The banks stand 5.4 um above the frame row, and that passage holds no
+# rows. Set right on the frame row they closed the logic east of the frames
+# in a pocket, and its wires to the head band overflowed where the two met.
+set bitmap_channel 8.016
+set bitmap_lift    5.4
 set banks [macros_of fakeram_256x64]
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
-set lower_orient [orient_toward [[lindex $banks 0] getMaster] north 1]
-set upper_orient [orient_toward [[lindex $banks 0] getMaster] south 1]
-set bitmap_left [snap_down [expr {$core_right - 4 * $bank_height}]]
-foreach inst $banks index {0 1 2 3 4 5 6 7} {
-  set x [expr {$bitmap_left + ($index % 4) * $bank_height}]
-  if {$index < 4} {
-    place_at $inst $x $frame_top $lower_orient
-  } else {
-    place_at $inst $x [expr {$frame_top + $bank_width + $bitmap_channel}] $upper_orient
-  }
+set west_orient [orient_toward [[lindex $banks 0] getMaster] east 0]
+set east_orient [orient_toward [[lindex $banks 0] getMaster] west 0]
+set bitmap_pairs  [expr {[llength $banks] / 2}]
+set bitmap_left   [snap_down [expr {$core_right - $bitmap_pairs * (2 * $bank_width + $bitmap_channel)}]]
+set bitmap_bottom [snap_up [expr {$frame_top + $bitmap_lift}]]
+for {set pair 0} {$pair < $bitmap_pairs} {incr pair} {
+  set x [expr {$bitmap_left + $pair * (2 * $bank_width + $bitmap_channel)}]
+  place_at [lindex $banks [expr {2 * $pair}]] $x $bitmap_bottom $west_orient
+  set x [expr {$x + $bank_width + $bitmap_channel}]
+  place_at [lindex $banks [expr {2 * $pair + 1}]] $x $bitmap_bottom $east_orient
+  lappend channels bitmap_$pair [list [expr {$x - $bitmap_channel}] $bitmap_bottom $x \
+    [expr {$bitmap_bottom + $bank_height}]] [lrange $banks [expr {2 * $pair}] [expr {2 * $pair + 1}]]
 }
-lappend channels bitmap [list $bitmap_left [expr {$frame_top + $bank_width}] \
-  $core_right [expr {$frame_top + $bank_width + $bitmap_channel}]] $banks
 
 # ================================================================
 # Taps
 # ================================================================
+
+# Rows are cut clear of each channel mouth, 6.48 um deep and 8 um wider than
+# the channel either side, so that the wires leaving a channel have room to
+# turn before they meet the logic. The frame channels open to the north and
+# the segment table channel to the east.
+proc cut_rows {x1 y1 x2 y2} {
+  set cut 0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set spans {}
+    if {[$box xMin] < $x1} {
+      lappend spans [$box xMin] $x1
+    }
+    if {[$box xMax] > $x2} {
+      lappend spans [expr {$step * int(ceil(double($x2) / $step))}] [$box xMax]
+    }
+    odb::dbRow_destroy $row
+    foreach {left right} $spans {
+      set count [expr {($right - $left) / $step}]
+      if {$count > 0} {
+        odb::dbRow_create $::block "${name}_$left" $site $left $y $orient HORIZONTAL $count $step
+      }
+    }
+    incr cut
+  }
+  return $cut
+}
+
+set mouth_depth 6.48
+set mouth_side  8.0
+set rows_cut 0
+foreach {name channel macros} $channels {
+  lassign [lmap value $channel {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set depth [expr {round($mouth_depth * $dbu)}]
+  set side  [expr {round($mouth_side * $dbu)}]
+  if {[string match frame_* $name]} {
+    incr rows_cut [cut_rows [expr {$x1 - $side}] $y2 [expr {$x2 + $side}] [expr {$y2 + $depth}]]
+  } elseif {$name eq "table"} {
+    incr rows_cut [cut_rows $x2 [expr {$y1 - $side}] [expr {$x2 + $depth}] [expr {$y2 + $side}]]
+  }
+}
+incr rows_cut [cut_rows [expr {round($bitmap_left * $dbu)}] [expr {round($frame_top * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($bitmap_bottom * $dbu)}]]
+puts "floorplan: $rows_cut rows cut at the channel mouths and under the bitmap"
 
 # Taps every 25 um, with rows cut 1 um clear of each macro
 set halo 1.0

@@ -39,7 +39,8 @@ repair_timing -hold -hold_margin 10
 puts "grt: [adopt_buffers] repair buffers joined the channel fences"
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental -guide_file $stage_dir/route.guide
+global_route -end_incremental -guide_file $stage_dir/route.guide \
+  -congestion_report_file $stage_dir/congestion_final.rpt
 
 # ================================================================
 # Reports

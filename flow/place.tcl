@@ -23,6 +23,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Global placement and stitching
 # ================================================================
 
+# The frame pool and page egress pack at the mouth of the frame channel
+# nearest the heads, where the write data and read data of every frame
+# meet, and the global routes overflowed there. Their cells get two sites
+# of padding either side to spread them.
+set_placement_padding -instances [get_cells {u_frame_pool.* u_page_egress.*}] -left 2 -right 2
+
 global_placement -timing_driven -routability_driven -density 0.60
 
 source $env(FLOW_DIR)/scan_stitch.tcl
@@ -32,14 +38,35 @@ source $env(FLOW_DIR)/scan_stitch.tcl
 # ================================================================
 
 # Each channel becomes an exclusive fence, so that the legalizer keeps out all
-# logic but that of the unit whose macros face it. Fencing before global
-# placement cost a fifth more wire, so the fence takes the unit's cells that
-# the placer put in the channel and the cells right at the macro pins, and the
-# rest is pushed out by legalization.
+# logic but that of the scope whose macros face it (one frame, the segment
+# table, the bitmap). Fencing before global placement cost a fifth more wire,
+# so the fence takes the scope's cells that the placer put in the channel and
+# the cells right at the macro pins, and the rest is pushed out by
+# legalization. A frame fence takes only its own frame's cells, because one
+# that took any frame pool cell held the pool's shared logic in the channel
+# nearest the heads and overflowed the global routes there.
 set block [ord::get_db_block]
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 
-proc pin_logic {macros unit} {
+# The deepest common scope of the facing macros, such as u_frame_pool.g_frame\[1\]
+proc common_scope {macros} {
+  set parts [split [[lindex $macros 0] getName] .]
+  foreach macro [lrange $macros 1 end] {
+    set other [split [$macro getName] .]
+    set length 0
+    while {$length < [llength $parts] && [lindex $parts $length] eq [lindex $other $length]} {
+      incr length
+    }
+    set parts [lrange $parts 0 [expr {$length - 1}]]
+  }
+  join $parts .
+}
+
+proc in_scope {name scope} {
+  string equal -length [string length "$scope."] "$scope." $name
+}
+
+proc pin_logic {macros scope} {
   set found {}
   foreach macro $macros {
     foreach iterm [$macro getITerms] {
@@ -49,7 +76,7 @@ proc pin_logic {macros unit} {
         set inst [$other getInst]
         set master [$inst getMaster]
         if {$inst eq $macro || [$master isBlock] || [$master isSequential]} continue
-        if {[string match ICG* [$master getName]] || ![string match "$unit.*" [$inst getName]]} continue
+        if {[string match ICG* [$master getName]] || ![in_scope [$inst getName] $scope]} continue
         dict set found $inst 1
       }
     }
@@ -63,31 +90,42 @@ set index 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  # Macros within 1 um across the channel, and overlapping it along its
+  # length, face it. The macro grid leaves gaps of a few nm at the sides, and
+  # macros at the ends of a channel only touch it.
+  lassign $area x1 y1 x2 y2
+  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  if {$y2 - $y1 > $x2 - $x1} {
+    set x1 [expr {$x1 - $reach}]
+    set x2 [expr {$x2 + $reach}]
+  } else {
+    set y1 [expr {$y1 - $reach}]
+    set y2 [expr {$y2 + $reach}]
+  }
   set facing {}
   foreach macro $macros {
     set edge [$macro getBBox]
-    if {[$edge xMin] <= [lindex $area 2] && [lindex $area 0] <= [$edge xMax] &&
-        [$edge yMin] <= [lindex $area 3] && [lindex $area 1] <= [$edge yMax]} {
+    if {[$edge xMin] < $x2 && $x1 < [$edge xMax] && [$edge yMin] < $y2 && $y1 < [$edge yMax]} {
       lappend facing $macro
     }
   }
-  set unit [lindex [split [[lindex $facing 0] getName] .] 0]
-  foreach inst [pin_logic $facing $unit] {
+  set scope [common_scope $facing]
+  foreach inst [pin_logic $facing $scope] {
     dict lappend claims $inst $index
   }
   foreach inst [$block getInsts] {
-    if {[$inst isFixed] || ![string match "$unit.*" [$inst getName]]} continue
+    if {[$inst isFixed] || ![in_scope [$inst getName] $scope]} continue
     lassign [$inst getLocation] x y
     if {$x >= [lindex $area 0] && $x < [lindex $area 2] && $y >= [lindex $area 1] && $y < [lindex $area 3]} {
       dict lappend claims $inst $index
     }
   }
-  lappend channels $index $area $unit
+  lappend channels $index $area $scope
   odb::dbBlockage_destroy $blockage
   incr index
 }
 
-foreach {index area unit} $channels {
+foreach {index area scope} $channels {
   set region [odb::dbRegion_create $block "channel_$index"]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}$area
@@ -97,7 +135,7 @@ foreach {index area unit} $channels {
       $group addInst $inst
     }
   }
-  puts "place: fence channel_$index holds [llength [$group getInsts]] cells of $unit"
+  puts "place: fence channel_$index holds [llength [$group getInsts]] cells of $scope"
 }
 
 # ================================================================

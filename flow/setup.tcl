@@ -92,3 +92,95 @@ proc adopt_buffers {} {
   }
   return $adopted
 }
+
+# ================================================================
+# Clock helpers
+# ================================================================
+
+proc mean_arrival {clock} {
+  set sinks [::clock_arrival::sinks $clock]
+  set pins [dict get $sinks [lindex [dict keys $sinks] 0]]
+  expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}
+}
+
+# Rising arrival at a pin at the slow corner, midway between early and late
+proc rise_arrival {iterm} {
+  set pin [sta::db_to_sta_pin $iterm]
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [$iterm getInst] [[$iterm getMTerm] getName]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Nets of the ungated tree below a root net, with the driver of each
+proc tree_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend found $net [$iterm getInst]
+        break
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sram_clock_* [$inst getName]]} continue
+      if {[string match BUF* [[$inst getMaster] getName]] && [set output [output_of $inst]] ne ""} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# The tree net at the top of a buffer chain
+proc tree_root {net} {
+  while {[set driver [driver_of $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# The feeder input goes to the tree net whose predicted arrival is nearest the
+# target. The first pass predicts from the driver's arrival, its distance and a
+# fixed feeder delay, and the second corrects each macro by its own miss.
+proc choose_feed {root feeder delay target} {
+  lassign [$feeder getLocation] x y
+  set best ""
+  set best_error inf
+  foreach {net driver} [tree_nets $root] {
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($::dbu)}]
+    set start [rise_arrival [output_of $driver]]
+    set predicted [expr {$start + $delay + 0.4 * $distance}]
+    set error [expr {abs($predicted - $target) + 0.05 * $distance}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return $best
+}
+

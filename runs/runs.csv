@@ -9,3 +9,26 @@ place_fences,uncommitted,place,-103.6,-2105.2,,0.099,,64907
 place_heads2,uncommitted,place,-142.1,-2492.0,,,,50097
 cts_first,uncommitted,cts,-195.4,-64320.2,1.0,,,66762
 grt_first,uncommitted,grt,-202.0,-35332.2,1.1,6179,,66961
+synth_margin_0,uncommitted,place,-54.3,-142.6,,,,57334
+synth_margin_120,uncommitted,place,-33.1,-50.8,,,,57414
+synth_margin_200,uncommitted,place,36.1,0.0,,,,57487
+synth_margin_300,uncommitted,place,13.9,0.0,,,,57463
+cts_leaf_heads3,uncommitted,cts,-534.5,-137973.8,-483.8,,,59310
+cts_feeders,uncommitted,cts,1.8,0.0,6.1,,,58462
+cts_port_window20,uncommitted,cts,-263.0,-2117.9,6.7,,,58454
+cts_port_window35,uncommitted,cts,-0.9,-0.9,-0.8,,,58323
+grt1_feeders,uncommitted,grt,3.1,0.0,10.1,672,,58750
+grt2_padding,uncommitted,grt,1.2,0.0,10.7,109,,58755
+grt3_padding_table,uncommitted,grt,1.5,0.0,10.1,232,,58733
+grt4_new_rtl,uncommitted,grt,11.5,0.0,10.0,633,,58661
+grt6_frame_fences,uncommitted,grt,-5.4,-5.4,4.3,195,,58643
+grt7_padding3,uncommitted,grt,29.0,0.0,10.0,307,,58584
+grt8_mouth_rows,uncommitted,grt,12.0,0.0,10.2,169,,58739
+grt9_table_mouth,uncommitted,grt,27.6,0.0,9.5,199,,58713
+grt10_bitmap_lift,uncommitted,grt,-21.2,-24.9,5.7,178,,58627
+grt11_mouth_depth,uncommitted,grt,10.7,0.0,10.0,176,,58812
+route_turned_bitmap,uncommitted,route,,,,280,3277,58679
+route_upright_bitmap,uncommitted,route,34.6,0.0,3.9,62,840,58679
+route_delay_buffers,uncommitted,route,37.5,0.0,7.1,89,838,58704
+cts_port_passes3,uncommitted,grt,-127.9,-4636.0,9.2,123,,59394
+route_of_record,8195a62+uncommitted,route,13.7,0.0,6.3,124,843,58794

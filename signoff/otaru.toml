@@ -2,14 +2,17 @@
 # otaru.toml  Sign-off configuration of the flat block
 # ----------------------------------------------------------------
 
-include  = "signoff/otaru.limits.toml"
+include  = ["signoff/otaru.limits.toml", "signoff/otaru_power.toml"]
 design   = "design.json"
 patience = 4
 
+[vars]
+layout = "build/otaru"
+
 [files]
-synth = "build/otaru/synth/otaru.v"
-def   = "build/otaru/final/otaru.def"
-gds   = "build/otaru/final/otaru.gds"
+synth = "$layout/synth/otaru.v"
+def   = "$layout/final/otaru.def"
+gds   = "$layout/final/otaru.gds"
 
 # ================================================================
 # Modes
