@@ -445,10 +445,18 @@ module otaru_tb;
       join_none
   endtask
 
-  // Reset ends on the fourth rising edge after release, and vic_ takes transfers in the cycle after it
+  // Reset ends on the fourth rising edge after release, so no vic_ transfer may complete on
+  // the third, and vic_ takes transfers in the cycle after the fourth
   task automatic check_first_cycle();
     int late;
-    repeat (4) @(posedge clk_core);
+    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+      @(posedge clk_core);
+      @(negedge clk_core);
+      #0.01;
+      if (vic_tready !== 1'b0)
+        fail($sformatf("vic_tready high after rising edge %0d of clk_core, a transfer would complete in core reset", edge_count));
+    end
+    repeat (2) @(posedge clk_core);
     @(negedge clk_core);
     #0.01;
     if (vic_tready !== 1'b1) begin
@@ -627,6 +635,27 @@ module otaru_tb;
     send_urgent(victim_end_packet(segment, victim_pages[segment].size()));
   endfunction
 
+  // Given records packed from first_page on, each with its map bit set
+  function automatic void build_victim_at(int segment, int first_page, record records [$]);
+    bit map_bits [$];
+    bit corrupt [$];
+    victim_entry entries [$];
+    vic_page pages [$];
+    int units;
+    units = 0;
+    foreach (records[index]) begin
+      map_bits.push_back(1);
+      corrupt.push_back(0);
+      units += records[index].units();
+    end
+    pack_victim(segment, first_page, records, map_bits, corrupt, pages, entries);
+    foreach (entries[index])
+      board.add_victim_record(entries[index]);
+    last_entries = entries;
+    victim_pages[segment] = pages;
+    victim_units[segment] = units;
+  endfunction
+
   function automatic void expect_victim(int segment, int units, int seal_time);
     board.expected_victims.push_back(segment);
     board.expected_scores.push_back(score(units, seal_time, TIMESTAMP));
@@ -803,6 +832,9 @@ module otaru_tb;
     int seals [$];
     int segments [$];
     packet item;
+    record records [$];
+    record rec;
+    int mark;
 
     start_run();
     configure(8);
@@ -868,6 +900,43 @@ module otaru_tb;
     configure(8);
     for (int index = 0; index < 20; index++)
       send(put(new_key(), index % 4, $urandom_range(2000)));
+    drain();
+
+    // Victim in pages 4100 and on, whose bits lie in map lines 256 and up, bits 64 and up
+    key = new_key();
+    for (int index = 0; index < 30; index++) begin
+      rec = random_record(index == 8 ? key : new_key(), index == 8 ? 2 : $urandom_range(3, 1), 200);
+      rec.sequence_number = $urandom();
+      records.push_back(rec);
+    end
+    victim = 4001;
+    build_victim_at(victim, 4100, records);
+    segments.delete();
+    units.delete();
+    seals.delete();
+    segments.push_back(victim);
+    units.push_back(victim_units[victim]);
+    seals.push_back(TIMESTAMP - 30);
+    load_and_expect(segments, units, seals, 1);
+    send(write_packet(REG_CONTROL, 3));
+    wait_victim(board.victim_messages + 1);
+
+    // A put in flight holds the first hazard entry while idx_ is held. A second put, of the
+    // victim record's key, starts once the window has loaded, and its 4 KiB value still
+    // streams when that record's header is parsed, so the record must be dropped.
+    idx_hold = 1;
+    send(put(new_key(), 3, 64));
+    wait_sent();
+    item = put(key, 0, 4096);
+    send_victim(victim);
+    mark = vic_transfers;
+    while (vic_transfers < mark + 8)
+      @(posedge clk_core);
+    send_urgent(item);
+    while (item.accept_cycle < 0)
+      @(posedge clk_core);
+    idx_hold = 0;
+    wait_done(board.victims_done + 1);
     drain();
   endtask
 
@@ -993,6 +1062,8 @@ module otaru_tb;
     send(put(new_key(), 1, 100));
     wait_notice(NOTE_EXHAUSTED, 1, 6000);
     wait_cycles(2000);
+    if (board.notices(NOTE_EXHAUSTED) != 1)
+      fail($sformatf("%0d exhausted notices while head 0 waits for its first segment, expected 1", board.notices(NOTE_EXHAUSTED)));
     reset_pulse(1, 0, minimum_reset());
 
     // Grant overflow
@@ -1213,7 +1284,7 @@ module otaru_tb;
   // ----------------------------------------------------------------
 
   // A victim already chosen to follow may still come after gc_enable is cleared
-  task automatic respond_victims(int count);
+  task automatic respond_victims(int count, bit empty = 0);
     int victim;
     for (int index = 0; index <= count; index++) begin
       if (index == count) begin
@@ -1225,11 +1296,17 @@ module otaru_tb;
         wait_victim(board.victim_messages + (board.victim_active ? 0 : 1));
       end
       victim = board.victim_segment;
-      if (!victim_pages.exists(victim))
-        build_victim(victim, 4, 50, 900, 60);
       if (index == count - 1)
         send_urgent(write_packet(REG_CONTROL, 0));
-      send_victim(victim);
+
+      // A victim with no live record may have all its pages left out
+      if (empty && !victim_pages.exists(victim)) begin
+        send_urgent(victim_end_packet(victim, 0));
+      end else begin
+        if (!victim_pages.exists(victim))
+          build_victim(victim, 4, 50, 900, 60);
+        send_victim(victim);
+      end
       wait_done(board.victims_done + 1);
     end
     board.expected_victims.delete();
@@ -1262,7 +1339,7 @@ module otaru_tb;
     send(release_packet(segments[2], 500));
     units[1] = 15000;
     units[2] = 0;
-    expect_order(segments, units, seals, 5);
+    expect_order(segments, units, seals, 64);
     foreach (segments[index])
       if (seals[index] != 0)
         count += (score(units[index], seals[index], TIMESTAMP) != 0);
@@ -1282,7 +1359,7 @@ module otaru_tb;
     send(item);
     wait_readbacks();
     send(write_packet(REG_CONTROL, 1));
-    respond_victims(4);
+    respond_victims(63, 1);
     drain();
 
     // Rebuild while a victim is cleaned must not push it again
@@ -1300,6 +1377,23 @@ module otaru_tb;
     wait_sent();
     wait_cycles(10000);
     respond_victims(4);
+    drain();
+
+    // Age 1 keeps every score below 256, so bit 7 decides many pushes past the fifth level,
+    // and the whole heap is popped
+    reset_pulse(1, 0, minimum_reset());
+    configure(8);
+    segments.delete();
+    units.delete();
+    seals.delete();
+    for (int index = 0; index < 300; index++) begin
+      segments.push_back(5500 + index);
+      units.push_back($urandom_range(200) << 14);
+      seals.push_back(TIMESTAMP - 1);
+    end
+    load_and_expect(segments, units, seals, 255);
+    send(write_packet(REG_CONTROL, 3));
+    respond_victims(254, 1);
     drain();
   endtask
 
