@@ -159,6 +159,7 @@ foreach {iterm root} $sram_clocks {
   $iterm connect $net
   incr index
 }
+global_connect
 
 # Two passes, the second correcting each feeder by its own miss
 set core_mean [mean_arrival clk_core]

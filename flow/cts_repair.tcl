@@ -170,6 +170,7 @@ foreach {macro_pin feeder} $feeders {
   }
 }
 set feeders [lmap {macro_pin feeder} $feeders {set macro_pin}]
+global_connect
 detailed_placement
 estimate_parasitics -placement
 puts "cts: $delays SRAM clock delay buffers"
@@ -228,6 +229,7 @@ report_port_skew $arrivals after
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 puts "cts: [adopt_buffers] repair buffers joined the channel fences"
+global_connect
 detailed_placement
 check_placement -verbose
 

@@ -22,6 +22,37 @@ if {$full_edges > 0 || $slack < -50} {
   exit 1
 }
 
+# ================================================================
+# Filler
+# ================================================================
+
+# Every free site gets a filler or decap cell, so that each row's n-well runs
+# unbroken to its taps. Both threshold voltages are offered, because the
+# filler must match the implant of the cells beside it. They go in before
+# routing since the decaps carry M1 shapes of their own.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict incr physical [[$inst getMaster] getType]
+}
+puts [format "route: %d taps, %d filler and decap cells of %d kinds" \
+  [dict get $physical CORE_WELLTAP] [dict get $physical CORE_SPACER] [llength $fillers]]
+
+# ================================================================
+# Routing
+# ================================================================
+
 set_routing_layers -signal M1-M7 -clock M4-M7
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 0
 

@@ -322,14 +322,29 @@ foreach {name channel macros} $channels {
     incr rows_cut [cut_rows $x2 [expr {$y1 - $side}] [expr {$x2 + $depth}] [expr {$y2 + $side}]]
   }
 }
-incr rows_cut [cut_rows [expr {round($bitmap_left * $dbu)}] [expr {round($frame_top * $dbu)}] \
+# The passage starts on the first row clear of the frames' halo. Cut from the
+# frame row up, it left five row positions with no row across the whole core,
+# and the placement checker, which counts row positions from the rows that
+# exist, then failed fence members near the top of every bitmap channel.
+set halo 1.0
+set passage_floor [expr {$core_bottom + ceil(($frame_top + $halo - $core_bottom) / $row_height - 1e-6) * $row_height}]
+incr rows_cut [cut_rows [expr {round($bitmap_left * $dbu)}] [expr {round($passage_floor * $dbu)}] \
   [expr {round($core_right * $dbu)}] [expr {round($bitmap_bottom * $dbu)}]]
 puts "floorplan: $rows_cut rows cut at the channel mouths and under the bitmap"
 
 # Taps every 25 um, with rows cut 1 um clear of each macro
-set halo 1.0
 tapcell -distance 25 -tapcell_master $env(TAP_CELL) -endcap_master $env(TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo
+
+# Every row position of the core keeps at least one row
+set row_positions {}
+foreach row [$block getRows] {
+  dict set row_positions [[$row getBBox] yMin] 1
+}
+set row_count [expr {round($core_height / $row_height)}]
+if {[dict size $row_positions] != $row_count} {
+  error "[dict size $row_positions] of $row_count row positions hold a row"
+}
 
 # ================================================================
 # Channels

@@ -37,7 +37,9 @@ estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 puts "grt: [adopt_buffers] repair buffers joined the channel fences"
+global_connect
 detailed_placement
+check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -guide_file $stage_dir/route.guide \
   -congestion_report_file $stage_dir/congestion_final.rpt

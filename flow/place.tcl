@@ -145,11 +145,13 @@ foreach {index area scope} $channels {
 estimate_parasitics -placement
 repair_design
 puts "place: [adopt_buffers] repair buffers joined the channel fences"
+global_connect
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup
 puts "place: [adopt_buffers] repair buffers joined the channel fences"
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose

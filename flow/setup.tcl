@@ -33,7 +33,12 @@ proc read_stage {} {
   read_db $::env(STAGE_IN)
 }
 
+# The supply rules of the power grid stage stay in the database, and every
+# stage joins the supply pins of its new cells to them before writing
 proc write_stage {name} {
+  if {[[ord::get_db_block] findNet VDD] ne "NULL"} {
+    global_connect
+  }
   write_db  $::stage_dir/$name.odb
   write_def $::stage_dir/$name.def
 }
