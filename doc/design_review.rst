@@ -43,8 +43,11 @@ Row  Failing case                             Sev.   Fix or reason              
 ==== ======================================== ====== ============================================ =====================
 R6   A quiet head's page never seals while    high   Idle seal, flush packet, updates of unsent   limit (idle seal),
      the index points at it                          pages void after a core reset                reset (open frame)
-R7   Gated flops miss the synchronous reset   high   Reset ORed into every gate enable; minimum   four-state reset
-     at power-up                                     reset length covers synchronizer and latch   check, reset
+R7   Gated flops miss the synchronous reset   high   Reset ORed into every gate enable; minimum   reset; unit Poppy
+     at power-up                                     reset length covers synchronizer and latch   runs from all-X (the
+                                                                                                  chip four-state
+                                                                                                  check is not
+                                                                                                  written yet)
 R8   put_tready high at the edge after the    high   Handshakes ANDed with the synchronizer's     reset (no handshake
      reset pin falls                                 output at the top level                      in reset)
 R9   One side of a crossing FIFO reset alone  high   Both pointer sets reset while either domain  reset, fabreset
@@ -69,8 +72,9 @@ R12  cells = 160000 lets 240,000 pass         medium None: the locked setting is
                                                      synthesis.
 R13  Bitmap banks do not fit the head band    high   Two rotated rows of four facing a channel    CI floorplan check
 R14  First die at 56% utilization             high   Die sized from synthesized area at 63%       CI floorplan check
-R15  IR drop at the frame row reads 3.0%      medium Several feed points a bump, M8/M9 straps     early IR run,
-                                                     under every bump row and column              sign-off ir
+R15  IR drop at the frame row reads 3.0%      medium Several feed points a bump, M8/M9 straps     early IR run
+                                                     under every bump row and column              (1.77%); sign-off
+                                                                                                  ir still open
 R16  A put's key reaches the hazard table     high   Key written from the port stage in cycle 3;  put_ingress
      128 cycles late under stalls                    tready low below three free entries          assertion, limit
 ==== ======================================== ====== ============================================ =====================
