@@ -33,3 +33,4 @@ route_delay_buffers,uncommitted,route,37.5,0.0,7.1,89,838,58704
 cts_port_passes3,uncommitted,grt,-127.9,-4636.0,9.2,123,,59394
 route_of_record,8195a62+uncommitted,route,13.7,0.0,6.3,124,843,58794
 route_fixes,d96dfd5+uncommitted,route,24.6,0.0,8.0,212,839,58811
+signoff_first,41197a8,signoff,29.7,0,-6.2,,,58794
