@@ -20,3 +20,10 @@ GRT_OVERFLOW = sh tools/grt_overflow.sh
 # Extraction of a routed layout that still has router faults warns on them,
 # so that its timing can be read, where by default it keeps no parasitics
 EXTRACT_OPTIONS = -for_timing
+
+# Repair and mending commands of the ECO stage, which only the layout tool has
+ECO_REPAIR = tools/eco_repair.tcl
+
+# Four-state simulator of the project's checks; netlists run without their
+# specify blocks
+FOUR_STATE_SIM = poppy sim -nospecify --threads 4

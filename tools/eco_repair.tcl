@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------
+# eco_repair.tcl  Routed repair and marker mending in the layout tool
+# ----------------------------------------------------------------
+
+# The layout tool's own routed repair times on extracted parasitics, repairs
+# slew, setup and hold, routes the changes and undoes a round that made things
+# worse. Its mending pass then clears what markers the rounds leave.
+repair_routed_timing -setup_margin 10 -hold_margin 10 -extract_args $extraction
+set markers [finish_route]
+puts "eco: $markers router markers left after mending"
