@@ -60,13 +60,16 @@ FLOORPLAN_DIR := $(OUT)/floorplan
 PLACE_DIR     := $(OUT)/place
 CTS_DIR       := $(OUT)/cts
 ROUTE_DIR     := $(OUT)/route
+ECO_DIR       := $(OUT)/eco
 FINAL_DIR     := $(OUT)/final
 NETLIST       := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan place cts route grt final power-feeds picture check-floorplan versions FORCE
+.PHONY: all synth floorplan place cts route grt eco final power-feeds picture check-floorplan versions FORCE
 all: place
 
 include tools/tools.mk
+VIEWS_IN := $(ECO_DIR)/eco.odb
+include flow/views.mk
 -include protocol/protocol.mk
 -include tb/bench.mk
 
@@ -178,16 +181,33 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/grt.odb
 	@grep -h "^route:" $(@D)/route.log; cat $(@D)/route_slack.rpt
 
 # ================================================================
+# ECO on the routed layout
+# ================================================================
+
+# Timing, slew and router markers that routing leaves are repaired on the
+# routed database, which the final layout is taken from
+eco: $(ECO_DIR)/eco.odb
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
+	$(call hash_inputs,$(ROUTE_DIR)/route.odb $(FUNC_SDC) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/eco.tcl $(ECO_REPAIR),$(LAYOUT_SETTINGS) $(FAST_CELL_LIBS))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
+	STAGE_DIR=$(@D) STAGE_IN=$(ROUTE_DIR)/route.odb FAST_CELL_LIBS="$(FAST_CELL_LIBS)" \
+	  EXTRACT_OPTIONS="$(EXTRACT_OPTIONS)" ECO_REPAIR=$(ECO_REPAIR) \
+	  $(PNR) $(FLOW_DIR)/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
+	@grep -h "^eco:" $(@D)/eco.log; cat $(@D)/eco_slack.rpt
+
+# ================================================================
 # Final layout
 # ================================================================
 
-# The routed DEF, and the GDS streamed from it with the platform's layer map
+# The repaired DEF, and the GDS streamed from it with the platform's layer map
 # and the cell layouts
 final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
 
-$(FINAL_DIR)/$(TOP).def: $(ROUTE_DIR)/route.odb
+$(FINAL_DIR)/$(TOP).def: $(ECO_DIR)/eco.odb
 	@mkdir -p $(@D)
-	cp $(ROUTE_DIR)/route.def $@
+	cp $(ECO_DIR)/eco.def $@
 
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def $(FLOW_DIR)/gds_merge.py
 	python3 $(FLOW_DIR)/gds_merge.py --tech $(LAYER_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
@@ -202,7 +222,7 @@ power-feeds: $(FINAL_DIR)/$(TOP).def
 # ================================================================
 
 # The latest DEF of the layout, drawn by OpenROAD itself
-PICTURE_DEF ?= $(lastword $(wildcard $(PLACE_DIR)/place.def $(CTS_DIR)/cts.def $(ROUTE_DIR)/grt.def $(ROUTE_DIR)/route.def))
+PICTURE_DEF ?= $(lastword $(wildcard $(PLACE_DIR)/place.def $(CTS_DIR)/cts.def $(ROUTE_DIR)/grt.def $(ROUTE_DIR)/route.def $(ECO_DIR)/eco.def))
 
 picture: doc/layout.png
 

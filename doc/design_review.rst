@@ -8,8 +8,9 @@ Otaru-VLS design review record
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. A
-second reading of the plan added five cases (S1 to S5), and model
-checking of the ordering protocol added six counterexamples (M1 to M6).
+second reading of the plan added five cases (S1 to S5), model checking
+of the ordering protocol added six counterexamples (M1 to M6), and the
+first layouts added three findings on the floorplan (L1 to L3).
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. A bench run is named by its
 ``+test`` plusarg (tb/otaru_tb.sv), and a model by its file (protocol/).
@@ -70,7 +71,9 @@ Row  Failing case                             Sev.   Fix or reason              
 R12  cells = 160000 lets 240,000 pass         medium None: the locked setting is a ceiling. The   first synthesis
                                                      size is held by NUM_HEADS from the first     (runs/)
                                                      synthesis.
-R13  Bitmap banks do not fit the head band    high   Two rotated rows of four facing a channel    CI floorplan check
+R13  Bitmap banks do not fit the head band    high   Four upright mirrored pairs under the        CI floorplan check
+                                                     interface band (turned banks are unroutable,
+                                                     L1)
 R14  First die at 56% utilization             high   Die sized from synthesized area at 63%       CI floorplan check
 R15  IR drop at the frame row reads 3.0%      medium Several feed points a bump, M8/M9 straps     early IR run
                                                      under every bump row and column              (1.77%); sign-off
@@ -120,4 +123,23 @@ M5   Match misses the entry written in the    high   Match compares the same-cyc
      same cycle                                                                                   hazard_table unit
 M6   Key written late lets the table overflow high   Key written in cycle 3 counting the          pipeline.m,
                                                      transfer as cycle 1                          put_ingress assertion
+==== ======================================== ====== ============================================ =====================
+
+6 Layout
+========
+
+The findings of the first layouts, which changed the floorplan of the
+plan, are listed below.
+
+==== ======================================== ====== ============================================ =====================
+Row  Failing case                             Sev.   Fix or reason                                Covered by
+==== ======================================== ====== ============================================ =====================
+L1   Turned SRAMs: their M4 supply bars lie   high   Every SRAM upright. The segment table        CI floorplan check
+     across the M4 pins, 825 router faults           stands beside the frame row on the south     (turned macro),
+     at the segment table                            edge, so the outline is 2.1:1, not 1.7:1     runs/route_upright
+L2   Abutting frame and bitmap macros break   medium A 0.19 um gap between adjacent macros        runs/route_upright
+     the spacing of their edge obstructions                                                       (router markers)
+L3   Bitmap banks over two frame channel      medium Bitmap banks under the interface band        runs/route_upright
+     mouths overflow global routing by 247                                                        (global route)
+     tracks
 ==== ======================================== ====== ============================================ =====================

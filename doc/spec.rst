@@ -231,28 +231,43 @@ settle.
 ===========
 
 The die is sized from the synthesized cell area and the macro area at
-63% utilization, with an aspect ratio of about 1.7:1, the long edge
-north. All wide interfaces are on the north edge in the neighbours' pin
-order, west to east: put, idx, page, vic, axi (about 1,680 pins). Clocks,
-resets and scan are on the south edge.
+63% utilization, the long edge north. The frame row and the segment table
+stand side by side on the south edge and set the width, so the core comes
+to about 432 by 209 um (2.1:1). All wide interfaces are on the north edge
+in the neighbours' pin order, west to east: put, idx, page, vic, axi
+(1,677 pins). Clocks, resets and scan are on the south edge.
 
-The bands from north to south are listed below.
+The regions of the die are listed below.
 
 =============== ===================================================
-Band            Contents
+Region          Contents
 =============== ===================================================
-Interface band  port registers and skid buffers under their pins,
-                AXI4 FIFOs and clk_fab logic under the AXI4 pins
+Interface band  30 um under the north edge: port registers and skid
+                buffers under their pins, AXI4 FIFOs and clk_fab
+                logic under the AXI4 pins
 Head band       put parser and hazard table at the west, heads
                 across the west and centre, relocator at the
-                centre-east, bitmap banks under the AXI4 pins in
-                two rotated rows of four facing one channel
-Frame row       five mirrored pairs of 256x256 macros, each pair
-                facing a 13 um channel with its read mux and steering
-Table band      segment table in two rows of two rotated macros
-                facing a channel, heap macros, heap and scheduler at
-                the east
+                centre-east, four mirrored pairs of bitmap banks
+                under the interface band toward the AXI4 pins, each
+                pair facing an 8 um channel
+Frame row       south edge, west: four mirrored pairs of 256x256
+                macros, each pair facing a 13 um channel with its
+                read mux and write steering
+Segment table   south edge, east of the frame row: two facing pairs
+                of 2048x39 macros, each pair on a 14 um channel
+                with the table's pin logic, and the heap macros on
+                the east edge above them
 =============== ===================================================
+
+Every SRAM stands upright. The macros' signal pins are 24 nm squares on
+M4 along one edge, between the macros' own M4 supply bars. Turned by 90
+degrees, the bars lie across the only way out of each pin, and the router
+left 825 faults at the turned segment table macros and 2,384 at turned
+bitmap banks (runs/route_upright.rst). An upright 2048x39 macro is 167 um
+tall, too tall for a band under the frame row, so the table stands beside
+the frame row and the outline is wider than the 1.7:1 first planned.
+Adjacent macros keep a gap of 0.19 um, since abutting macros break the
+spacing of their edge obstructions on M1 to M4.
 
 Signals use M1 to M7. M8 and M9 carry only power.
 

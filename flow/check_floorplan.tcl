@@ -81,10 +81,12 @@ proc is_buffer {inst} {
 
 set frame_count 0
 set bank_count 0
+set segment_count 0
 foreach macro $macros {
   switch [[$macro getMaster] getName] {
     fakeram7_256x256 { incr frame_count }
     fakeram_256x64   { incr bank_count }
+    fakeram7_2048x39 { incr segment_count }
   }
 }
 set fences {}
@@ -115,10 +117,10 @@ foreach region [$block getRegions] {
   }
   lappend fences [list [$region getName] $box $facing $members]
 }
-# One fence for each frame pair and each bitmap pair, and one for the table
-set wanted [expr {$frame_count / 2 + $bank_count / 2 + 1}]
+# One fence for each pair of frame, bitmap and segment table macros
+set wanted [expr {$frame_count / 2 + $bank_count / 2 + $segment_count / 2}]
 if {[llength $fences] != $wanted} {
-  fail "[llength $fences] channel fences, $wanted wanted for $frame_count frame and $bank_count bitmap macros"
+  fail "[llength $fences] channel fences, $wanted wanted for $frame_count frame, $bank_count bitmap and $segment_count table macros"
 }
 if {[llength [$block getBlockages]]} {
   fail "[llength [$block getBlockages]] placement blockages, which the placer does not see"
@@ -177,6 +179,14 @@ proc pin_face {inst} {
     return [expr {$dx < 0 ? "west" : "east"}]
   }
   return [expr {$dy < 0 ? "south" : "north"}]
+}
+
+# Every SRAM stands upright. Turned, their M4 pins lie across their own M4
+# supply bars, where the router finds no clean access.
+foreach macro $macros {
+  if {[$macro getOrient] ni {R0 MY MX R180}} {
+    fail "[$macro getName] is turned ([$macro getOrient])"
+  }
 }
 
 set depth [expr {5 * $dbu}]

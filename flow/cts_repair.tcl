@@ -226,6 +226,9 @@ report_port_skew $arrivals after
 # Repair
 # ================================================================
 
+# The SRAM clock gate copies join the scan_en net far from its tree, and their
+# SE pins reached 768 ps of slew. The enable tree is rebuilt for slew first.
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 puts "cts: [adopt_buffers] repair buffers joined the channel fences"

@@ -50,20 +50,28 @@ set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_width  [expr {sqrt($core_area * $aspect)}]
 set core_height [expr {$core_area / $core_width}]
 
-# The frame row sets the least width (two 256x256 macros and one 13 um
-# channel a frame, on the 48 nm grid), and the bands from south to north the
-# least height
+# The frame row and the segment table beside it set the least width: two
+# 256x256 macros and one 13 um channel a frame, with a gap of four M4 tracks
+# between frames because abutting macros broke the spacing rule of their own
+# edge obstructions on M1 to M4, then two facing pairs of
+# upright 2048x39 macros, each pair on a 14 um channel. The bands from south to
+# north, and the table column with the heap macros above it, set the least
+# height.
 set frame_pitch    [expr {ceil($frame_width / 0.048 - 1e-6) * 0.048}]
-set frame_row      [expr {$frame_count * $frame_pitch + $frame_count / 2 * 13.008}]
-set table_band     54.77
+set pair_gap       0.192
+set frame_row      [expr {$frame_count * $frame_pitch + $frame_count / 2 * (13.008 + $pair_gap) - $pair_gap}]
+set table_gap      2.016
+set table_channel  14.064
+set table_block    [expr {2 * $table_gap + 4 * 20.352 + 2 * $table_channel}]
+set table_column   [expr {166.608 + 2.0 + 40.0}]
 set frame_band     84.00
 set head_band      65.00
 set interface_band 30.00
-if {$core_width < $frame_row} {
-  set core_width  $frame_row
+if {$core_width < $frame_row + $table_block} {
+  set core_width  [expr {$frame_row + $table_block}]
   set core_height [expr {$core_area / $core_width}]
 }
-set core_height [expr {max($core_height, $table_band + $frame_band + $head_band + $interface_band)}]
+set core_height [expr {max($core_height, $frame_band + $head_band + $interface_band, $table_column)}]
 
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
@@ -183,32 +191,36 @@ proc macro_size {inst} {
 }
 
 # ================================================================
-# Table band
+# Segment table and heap macros
 # ================================================================
 
 # Each channel is kept as {name box macros} for its fence
 set channels {}
 
-# Segment table: two rows of two turned macros, pins facing the channel
-set table_channel 14.064
+# Two facing pairs of upright macros east of the frame row, standing on the
+# south edge with their pins on the channels. Turned, their M4 pins lie
+# across the macros' own M4 supply bars, and the router left 825 faults there.
 set segments [macros_of fakeram7_2048x39]
-set lower_orient [orient_toward [[lindex $segments 0] getMaster] north 1]
-set upper_orient [orient_toward [[lindex $segments 0] getMaster] south 1]
+set east_facing [orient_toward [[lindex $segments 0] getMaster] east 0]
+set west_facing [orient_toward [[lindex $segments 0] getMaster] west 0]
 lassign [macro_size [lindex $segments 0]] segment_width segment_height
-foreach inst $segments index {0 1 2 3} {
-  set x [expr {$core_left + ($index % 2) * ($segment_height + 0.048)}]
-  if {$index < 2} {
-    place_on_tracks $inst $x $core_bottom $lower_orient
-  } else {
-    place_on_tracks $inst $x [expr {$core_bottom + $segment_width + $table_channel}] $upper_orient
-  }
+set x [snap_up [expr {$core_left + $frame_row + $table_gap}]]
+foreach {west east} $segments table {0 1} {
+  place_at $west $x $core_bottom $east_facing
+  set x [expr {$x + $segment_width + $table_channel}]
+  place_at $east $x $core_bottom $west_facing
+  lappend channels table_$table [list [expr {$x - $table_channel}] $core_bottom $x \
+    [expr {$core_bottom + $segment_height}]] [list $west $east]
+  set x [snap_up [expr {$x + $segment_width + $table_gap}]]
 }
-set table_top [expr {$core_bottom + 2 * $segment_width + $table_channel}]
-lappend channels table [list $core_left [expr {$core_bottom + $segment_width}] \
-  [expr {$core_left + 2 * ($segment_height + 0.048)}] [expr {$core_bottom + $segment_width + $table_channel}]] $segments
+if {$x - $table_gap > $core_right + 1e-6} {
+  error [format "segment table ends at %.2f um, east of the core (%.2f um)" [expr {$x - $table_gap}] $core_right]
+}
+set table_top [expr {$core_bottom + $segment_height}]
 
-# Heap levels 6 and 7 stacked on the east edge, pins facing the heap logic
-set heap_y $core_bottom
+# Heap levels 6 and 7 stacked on the east edge above the table, pins facing
+# the heap logic
+set heap_y [snap_up [expr {$table_top + 2.0}]]
 foreach master_name {fakeram7_64x28 fakeram_32x46} {
   foreach inst [macros_of $master_name] {
     lassign [macro_size $inst] width height
@@ -221,10 +233,11 @@ foreach master_name {fakeram7_64x28 fakeram_32x46} {
 # Frame row
 # ================================================================
 
-# Mirrored pairs from the west edge, each pair facing its own 13 um channel.
+# Mirrored pairs from the south-west corner, each pair facing its own 13 um
+# channel.
 # The channel width is fixed rather than spread over the core, since with
 # fewer pairs than the row has room for the channels grew to 53 um and drew
-# foreign logic in. The logic takes the rest of the row in the east.
+# foreign logic in.
 set frames [macros_of fakeram7_256x256]
 lassign [macro_size [lindex $frames 0]] frame_width frame_height
 set pair_count [expr {[llength $frames] / 2}]
@@ -235,36 +248,37 @@ if {2 * $pair_count * $frame_width + $pair_count * $frame_channel > $core_width}
 set west_orient [orient_toward [[lindex $frames 0] getMaster] east 0]
 set east_orient [orient_toward [[lindex $frames 0] getMaster] west 0]
 for {set pair 0} {$pair < $pair_count} {incr pair} {
-  set x [expr {$core_left + $pair * (2 * $frame_width + $frame_channel)}]
-  place_at [lindex $frames [expr {2 * $pair}]] $x $table_top $west_orient
+  set x [expr {$core_left + $pair * (2 * $frame_width + $frame_channel + $pair_gap)}]
+  place_at [lindex $frames [expr {2 * $pair}]] $x $core_bottom $west_orient
   set x [expr {$x + $frame_width + $frame_channel}]
-  place_at [lindex $frames [expr {2 * $pair + 1}]] $x $table_top $east_orient
-  lappend channels frame_$pair [list [expr {$x - $frame_channel}] $table_top $x [expr {$table_top + $frame_height}]] \
+  place_at [lindex $frames [expr {2 * $pair + 1}]] $x $core_bottom $east_orient
+  lappend channels frame_$pair [list [expr {$x - $frame_channel}] $core_bottom $x [expr {$core_bottom + $frame_height}]] \
     [lrange $frames [expr {2 * $pair}] [expr {2 * $pair + 1}]]
 }
-set frame_top [expr {$table_top + $frame_height}]
+set frame_top [expr {$core_bottom + $frame_height}]
+set frame_right [expr {$core_left + $pair_count * (2 * $frame_width + $frame_channel + $pair_gap) - $pair_gap}]
 
 # ================================================================
 # Bitmap banks
 # ================================================================
 
-# Four mirrored pairs of upright banks on the east edge of the head band,
-# under the AXI4 pins, each pair facing an 8 um channel. Turned banks left
-# 2,384 router faults on M4, where their pins meet the macros' own supply
-# bars. The banks stand 5.4 um above the frame row, and that passage holds no
-# rows. Set right on the frame row they closed the logic east of the frames
-# in a pocket, and its wires to the head band overflowed where the two met.
+# Four mirrored pairs of upright banks under the interface band, toward the
+# AXI4 pins and ending over the east end of the frame row, each pair facing an
+# 8 um channel. Turned banks left 2,384 router faults on M4, where their pins
+# meet the macros' own supply bars. Placed 5.4 um above the frame row, they
+# covered two frame channel mouths, and the global routes overflowed 247
+# tracks there against 130 with the banks up here.
 set bitmap_channel 8.016
-set bitmap_lift    5.4
 set banks [macros_of fakeram_256x64]
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set west_orient [orient_toward [[lindex $banks 0] getMaster] east 0]
 set east_orient [orient_toward [[lindex $banks 0] getMaster] west 0]
 set bitmap_pairs  [expr {[llength $banks] / 2}]
-set bitmap_left   [snap_down [expr {$core_right - $bitmap_pairs * (2 * $bank_width + $bitmap_channel)}]]
-set bitmap_bottom [snap_up [expr {$frame_top + $bitmap_lift}]]
+set bitmap_right  $frame_right
+set bitmap_left   [snap_down [expr {$bitmap_right - $bitmap_pairs * (2 * $bank_width + $bitmap_channel + $pair_gap) + $pair_gap}]]
+set bitmap_bottom [snap_down [expr {$core_top - $interface_band - $bank_height}]]
 for {set pair 0} {$pair < $bitmap_pairs} {incr pair} {
-  set x [expr {$bitmap_left + $pair * (2 * $bank_width + $bitmap_channel)}]
+  set x [expr {$bitmap_left + $pair * (2 * $bank_width + $bitmap_channel + $pair_gap)}]
   place_at [lindex $banks [expr {2 * $pair}]] $x $bitmap_bottom $west_orient
   set x [expr {$x + $bank_width + $bitmap_channel}]
   place_at [lindex $banks [expr {2 * $pair + 1}]] $x $bitmap_bottom $east_orient
@@ -278,8 +292,7 @@ for {set pair 0} {$pair < $bitmap_pairs} {incr pair} {
 
 # Rows are cut clear of each channel mouth, 6.48 um deep and 8 um wider than
 # the channel either side, so that the wires leaving a channel have room to
-# turn before they meet the logic. The frame channels open to the north and
-# the segment table channel to the east.
+# turn before they meet the logic. Every channel opens to the north.
 proc cut_rows {x1 y1 x2 y2} {
   set cut 0
   foreach row [$::block getRows] {
@@ -316,21 +329,12 @@ foreach {name channel macros} $channels {
   lassign [lmap value $channel {expr {round($value * $dbu)}}] x1 y1 x2 y2
   set depth [expr {round($mouth_depth * $dbu)}]
   set side  [expr {round($mouth_side * $dbu)}]
-  if {[string match frame_* $name]} {
+  if {[regexp {^(frame|table)_} $name]} {
     incr rows_cut [cut_rows [expr {$x1 - $side}] $y2 [expr {$x2 + $side}] [expr {$y2 + $depth}]]
-  } elseif {$name eq "table"} {
-    incr rows_cut [cut_rows $x2 [expr {$y1 - $side}] [expr {$x2 + $depth}] [expr {$y2 + $side}]]
   }
 }
-# The passage starts on the first row clear of the frames' halo. Cut from the
-# frame row up, it left five row positions with no row across the whole core,
-# and the placement checker, which counts row positions from the rows that
-# exist, then failed fence members near the top of every bitmap channel.
 set halo 1.0
-set passage_floor [expr {$core_bottom + ceil(($frame_top + $halo - $core_bottom) / $row_height - 1e-6) * $row_height}]
-incr rows_cut [cut_rows [expr {round($bitmap_left * $dbu)}] [expr {round($passage_floor * $dbu)}] \
-  [expr {round($core_right * $dbu)}] [expr {round($bitmap_bottom * $dbu)}]]
-puts "floorplan: $rows_cut rows cut at the channel mouths and under the bitmap"
+puts "floorplan: $rows_cut rows cut at the channel mouths"
 
 # Taps every 25 um, with rows cut 1 um clear of each macro
 tapcell -distance 25 -tapcell_master $env(TAP_CELL) -endcap_master $env(TAP_CELL) \

@@ -34,6 +34,18 @@ global_placement -timing_driven -routability_driven -density 0.60
 source $env(FLOW_DIR)/scan_stitch.tcl
 
 # ================================================================
+# Port buffers
+# ================================================================
+
+# Each switching port meets one buffer, which the repairs then keep. This
+# follows the stitching, since the scan outputs are constant before it. The
+# port buffering leaves out inputs under case analysis, so scan_mode gets its
+# buffer by hand.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[[$block findBTerm scan_mode] getNet] getName] \
+  -buffer_name port_buffer -net_name port_buffer
+
+# ================================================================
 # Channel fences
 # ================================================================
 

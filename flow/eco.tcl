@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------
+# eco.tcl  Last timing, slew and marker repair on the routed layout
+# ----------------------------------------------------------------
+
+set ::clock_tree_built 1
+
+source $env(FLOW_DIR)/setup.tcl
+read_stage
+read_constraints
+set_thread_count $env(THREADS)
+
+unset_case_analysis [get_ports scan_en]
+set_max_delay 5000 -from [get_ports scan_en]
+set_routing_layers -signal M1-M7 -clock M4-M7
+
+set extraction [list -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules {*}$env(EXTRACT_OPTIONS)]
+
+proc report_state {label} {
+  set violators [sta::max_slew_violation_count]
+  puts [format "eco: %s, worst setup %.1f ps, worst hold %.1f ps, %d slew violations" \
+    $label [sta::worst_slack -max] [sta::worst_slack -min] $violators]
+}
+
+extract_parasitics {*}$extraction
+report_state before
+report_checks -path_delay min -group_path_count 20 -format end > $stage_dir/eco_hold_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $stage_dir/eco_electrical_before.rpt
+
+# ================================================================
+# Repair
+# ================================================================
+
+# The fillers leave no room for repair cells, so they come out for the
+# repair. Only plain fillers go back, because the decaps' M1 shapes would now
+# meet routed wires.
+remove_fillers
+source $env(ECO_REPAIR)
+
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER" && [string match FILLER* [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_stage eco
+
+# ================================================================
+# Reports
+# ================================================================
+
+drt::check_drc -output_file $stage_dir/eco_drc.rpt
+set channel [open $stage_dir/eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco: $markers DRC markers"
+
+extract_parasitics {*}$extraction
+report_state after
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $stage_dir/eco_setup_paths.rpt
+report_checks -path_delay min -group_path_count 50 -format end > $stage_dir/eco_hold_ends.rpt
+report_check_types -max_slew -max_capacitance -violators > $stage_dir/eco_electrical.rpt
+report_worst_slack -max -digits 1 > $stage_dir/eco_slack.rpt
+report_tns -digits 1 >> $stage_dir/eco_slack.rpt
+report_worst_slack -min -digits 1 >> $stage_dir/eco_slack.rpt
+report_design_area >> $stage_dir/eco_slack.rpt
