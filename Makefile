@@ -64,12 +64,13 @@ ECO_DIR       := $(OUT)/eco
 FINAL_DIR     := $(OUT)/final
 NETLIST       := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan place cts route grt eco final power-feeds picture check-floorplan versions FORCE
+.PHONY: all synth floorplan place cts route grt eco final power-feeds power-feeds-current signoff picture check-floorplan versions FORCE
 all: place
 
 include tools/tools.mk
 VIEWS_IN := $(ECO_DIR)/eco.odb
 include flow/views.mk
+include checks/checks.mk
 -include protocol/protocol.mk
 -include tb/bench.mk
 
@@ -216,6 +217,23 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def $(FLOW_DIR)/gds_merge.py
 # Bump feed points of the final die for the sign-off IR check, committed
 power-feeds: $(FINAL_DIR)/$(TOP).def
 	python3 $(FLOW_DIR)/power_feeds.py $< signoff/$(TOP)_power.toml
+
+# The committed feed points must match the die that was built
+power-feeds-current: $(FINAL_DIR)/$(TOP).def
+	python3 $(FLOW_DIR)/power_feeds.py $< $(FINAL_DIR)/$(TOP)_power.toml
+	@diff -q -I '^#' $(FINAL_DIR)/$(TOP)_power.toml signoff/$(TOP)_power.toml \
+	  || { echo "signoff/$(TOP)_power.toml is not that of this die: make power-feeds"; exit 1; }
+
+# ================================================================
+# Sign-off
+# ================================================================
+
+# The whole sign-off of the final layout, then the project's own checks
+SIGNOFF_JOBS ?= 4
+
+signoff: $(FINAL_DIR)/$(TOP).gds power-feeds-current views
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
+	$(MAKE) checks
 
 # ================================================================
 # Picture

@@ -44,11 +44,10 @@ Row  Failing case                             Sev.   Fix or reason              
 ==== ======================================== ====== ============================================ =====================
 R6   A quiet head's page never seals while    high   Idle seal, flush packet, updates of unsent   limit (idle seal),
      the index points at it                          pages void after a core reset                reset (open frame)
-R7   Gated flops miss the synchronous reset   high   Reset ORed into every gate enable; minimum   reset; unit Poppy
-     at power-up                                     reset length covers synchronizer and latch   runs from all-X (the
-                                                                                                  chip four-state
-                                                                                                  check is not
-                                                                                                  written yet)
+R7   Gated flops miss the synchronous reset   high   Reset ORed into every gate enable; minimum   reset; the reset_x
+     at power-up                                     reset length covers synchronizer and latch   check (four-state,
+                                                                                                  every clock-gate
+                                                                                                  enable unknown)
 R8   put_tready high at the edge after the    high   Handshakes ANDed with the synchronizer's     reset (no handshake
      reset pin falls                                 output at the top level                      in reset)
 R9   One side of a crossing FIFO reset alone  high   Both pointer sets reset while either domain  reset, fabreset

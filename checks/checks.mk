@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------
+# checks.mk  The project's own checks of the routed block
+# ----------------------------------------------------------------
+
+# Each check prints a PASS or FAIL line with its figure. A miss passes only
+# while signoff/pending lists its key, and a check that can't run fails.
+CHECKS_DIR  := $(BUILD)/checks
+CHECKS_ARGS  = --work $(CHECKS_DIR) --netlist $(VIEWS_DIR)/$(TOP).v --spef $(VIEWS_DIR)/$(TOP).spef \
+               --def $(FINAL_DIR)/$(TOP).def --synth $(NETLIST)
+
+.PHONY: checks checks-bad
+
+checks: views $(FINAL_DIR)/$(TOP).def
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" PLATFORM_DIR=$(PLATFORM_DIR) python3 checks/run_checks.py $(CHECKS_ARGS)
+
+# Every check must fail on each of its bad inputs
+checks-bad: views $(FINAL_DIR)/$(TOP).def
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" PLATFORM_DIR=$(PLATFORM_DIR) python3 checks/run_checks.py --bad \
+	  $(CHECKS_ARGS) --work $(CHECKS_DIR)/bad
+
+# ================================================================
+# Routed layout gate
+# ================================================================
+
+# Negative slack or router markers after the ECO fail unless pending lists them
+.PHONY: route-gate route-gate-bad
+
+route-gate: $(ECO_DIR)/eco.odb
+	python3 checks/route_gate.py --slack $(ECO_DIR)/eco_slack.rpt --drc $(ECO_DIR)/eco_drc.rpt
+
+route-gate-bad:
+	python3 checks/route_gate.py --slack tests/cases/route_gate/slack_late.rpt \
+	  --drc tests/cases/route_gate/drc_one.rpt --pending tests/cases/route_gate/pending_none; \
+	test $$? -eq 1
