@@ -68,6 +68,7 @@ NETLIST       := $(SYNTH_DIR)/$(TOP).v
 all: place
 
 include tools/tools.mk
+include tools/equiv.mk
 VIEWS_IN := $(ECO_DIR)/eco.odb
 include flow/views.mk
 include checks/checks.mk

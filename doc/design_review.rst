@@ -10,7 +10,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. A
 second reading of the plan added five cases (S1 to S5), model checking
 of the ordering protocol added six counterexamples (M1 to M6), and the
-first layouts added three findings on the floorplan (L1 to L3).
+first layouts added four findings (L1 to L4).
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. A bench run is named by its
 ``+test`` plusarg (tb/otaru_tb.sv), and a model by its file (protocol/).
@@ -127,8 +127,8 @@ M6   Key written late lets the table overflow high   Key written in cycle 3 coun
 6 Layout
 ========
 
-The findings of the first layouts, which changed the floorplan of the
-plan, are listed below.
+The findings of the first layouts, which changed the floorplan and the
+SRAM clocking of the plan, are listed below.
 
 ==== ======================================== ====== ============================================ =====================
 Row  Failing case                             Sev.   Fix or reason                                Covered by
@@ -141,4 +141,8 @@ L2   Abutting frame and bitmap macros break   medium A 0.19 um gap between adjac
 L3   Bitmap banks over two frame channel      medium Bitmap banks under the interface band        runs/route_upright
      mouths overflow global routing by 247                                                        (global route)
      tracks
+L4   Copies of a unit's clock gate that the   medium Each copy is named as a clone of the gate    sign-off rtl
+     layout makes beside far SRAMs have no           it copies, which the comparison then pairs   (macros), make equiv
+     partner in the RTL, so the comparison           with it
+     with the RTL can't pair 13 macro clocks
 ==== ======================================== ====== ============================================ =====================

@@ -172,8 +172,9 @@ Heap level 7   fakeram7_64x28       2     14.63 x 6.0             0.5 mW
 
 With three heads (four frames) the 24 macros cover about 41,800 um2
 and draw 82 mW at one access per cycle (48 + 16 + 16 + 1 + 1). Each
-further head adds a frame of two macros (5,590 um2, 12 mW). fakeram7_64x28 ships no simulation model,
-so the project supplies one (tb/macros/fakeram7_64x28.sv).
+further head adds a frame of two macros (5,590 um2, 12 mW).
+fakeram7_64x28 ships no simulation model, so the project supplies one
+(tb/macros/fakeram7_64x28.sv).
 
 4 Clocks and modes
 ==================

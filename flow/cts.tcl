@@ -138,7 +138,9 @@ foreach {iterm root} $sram_clocks {
     set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
   }
   if {$distance > $far_gate} {
-    set feeder [odb::dbInst_create $block [$gate getMaster] "sram_clock_gate_$index"]
+    # Named as a clone of the gate it copies, so that a comparison with the
+    # RTL pairs the two
+    set feeder [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
     foreach pin {ENA SE} {
       [$feeder findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
@@ -185,6 +187,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   puts [format "cts: SRAM clock feeders pass %d, register mean %.1f ps, widest miss %.1f ps" $pass $core_mean $worst]
 }
-puts "cts: [llength [lsearch -all -glob [lmap {a b feeder c d e} $sram_nets {$feeder getName}] sram_clock_gate_*]] SRAM clock gates copied beside their macros"
+puts "cts: [llength [lsearch -all -glob [lmap {a b feeder c d e} $sram_nets {$feeder getName}] *_clone*]] SRAM clock gates copied beside their macros"
 
 write_stage cts_tree

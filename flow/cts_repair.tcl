@@ -147,7 +147,7 @@ set core_mean [mean_arrival clk_core]
 set feeders {}
 set delays 0
 foreach inst [$block getInsts] {
-  if {![string match sram_clock_* [$inst getName]]} continue
+  if {![string match sram_clock_* [$inst getName]] && ![string match *_clone* [$inst getName]]} continue
   foreach iterm [[[output_of $inst] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       lappend feeders $iterm $inst

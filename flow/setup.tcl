@@ -151,7 +151,7 @@ proc tree_nets {root} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match sram_clock_* [$inst getName]]} continue
+      if {[string match sram_clock_* [$inst getName]] || [string match *_clone* [$inst getName]]} continue
       if {[string match BUF* [[$inst getMaster] getName]] && [set output [output_of $inst]] ne ""} {
         lappend nets [$output getNet]
       }
