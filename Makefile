@@ -213,7 +213,7 @@ $(FINAL_DIR)/$(TOP).def: $(ECO_DIR)/eco.odb
 
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def $(FLOW_DIR)/gds_merge.py
 	python3 $(FLOW_DIR)/gds_merge.py --tech $(LAYER_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	  --gds $(CELL_GDS) --top $(TOP) $< $@
+	  --gds $(CELL_GDS) --black-box $(MACROS) --top $(TOP) $< $@
 
 # Bump feed points of the final die for the sign-off IR check, committed
 power-feeds: $(FINAL_DIR)/$(TOP).def

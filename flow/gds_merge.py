@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="cell layouts")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--black-box", nargs="*", default=[], help="macros that ship no layout and stay empty")
     parser.add_argument("def_file")
     parser.add_argument("gds_file")
     args = parser.parse_args()
@@ -38,26 +39,13 @@ def main():
     if top is None:
         raise SystemExit(f"gds_merge: no cell {args.top} in {args.def_file}")
 
-    # The SRAMs ship as LEF views only, and their LEF names a foreign layout
-    # that does not exist, so they come in empty. They are drawn from the LEF
-    # in a layout of their own and copied in.
-    empty = {cell.name: cell for cell in layout.each_cell()
-             if cell.is_empty() and cell.cell_index() != top.cell_index()}
+    # The SRAMs ship as LEF views only, so their cells come in empty and stay
+    # so, as black boxes. Drawn from their LEF, each pin lay 24 nm from the
+    # macro's own supply bar, which the M4 spacing rule failed.
+    empty = [cell.name for cell in layout.each_cell()
+             if cell.is_empty() and cell.cell_index() != top.cell_index() and cell.name not in args.black_box]
     if empty:
-        for lef in args.lef[1:]:
-            drawn_options = technology.load_layout_options
-            drawn_config = drawn_options.lefdef_config
-            drawn_config.lef_files = [args.lef[0]]
-            drawn_config.macro_resolution_mode = 1
-            drawn_options.lefdef_config = drawn_config
-            drawn = db.Layout()
-            drawn.dbu = layout.dbu
-            drawn.read(lef, drawn_options)
-            for cell in drawn.each_cell():
-                if cell.name in empty:
-                    empty.pop(cell.name).copy_tree(cell)
-    if empty:
-        raise SystemExit(f"gds_merge: {len(empty)} empty cells, such as {next(iter(empty))}")
+        raise SystemExit(f"gds_merge: {len(empty)} empty cells, such as {empty[0]}")
 
     layout.write(args.gds_file)
     print(f"gds: {args.gds_file}, {layout.cells()} cells, top {args.top}")
