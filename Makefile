@@ -229,11 +229,13 @@ power-feeds-current: $(FINAL_DIR)/$(TOP).def
 # Sign-off
 # ================================================================
 
-# The whole sign-off of the final layout, then the project's own checks
+# The whole sign-off of the final layout, then the project's own checks.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_DIR)/$(TOP).gds power-feeds-current views
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) checks
 
 # ================================================================

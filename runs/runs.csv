@@ -34,3 +34,10 @@ cts_port_passes3,uncommitted,grt,-127.9,-4636.0,9.2,123,,59394
 route_of_record,8195a62+uncommitted,route,13.7,0.0,6.3,124,843,58794
 route_fixes,d96dfd5+uncommitted,route,24.6,0.0,8.0,212,839,58811
 signoff_first,41197a8,signoff,29.7,0,-6.2,,,58794
+grt_upright_a,ee9853f+uncommitted,grt,31.3,0.0,9.8,354,,58541
+route_upright_a,ee9853f+uncommitted,route,34.7,0.0,6.1,354,18,58541
+grt_upright_b,ee9853f+uncommitted,grt,43.6,0.0,10.3,247,,
+grt_upright_c,0f979e9,grt,18.9,0.0,10.0,130,,
+route_upright_c,0f979e9,route,2.6,0.0,3.2,130,0,58506
+eco_upright_c,0f979e9,eco,16.0,0.0,14.3,130,0,58656
+signoff_upright,0f979e9,signoff,23.7,0,14.2,,0,58656
