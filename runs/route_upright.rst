@@ -111,9 +111,29 @@ electrical with every port buffered and no slew over its limit, and
 setup and hold in both modes. The frame ``rd_out[0]`` short to VSS of the
 layout of record is gone with the frame row on the south edge.
 
-6. Open
+6. Whole sign-off of run C
+==========================
+
+The whole run ``full_c1`` on run C passed 25 checks, among them setup
+(+23.7 ps, func SS) and hold (+14.2 ps, func FF) in both modes at every
+corner, IR drop (2.15% against 2.4%), power, LVS, routing and gatesim.
+Three failed:
+
+- rtl: the 13 to 15 copied SRAM clock gates had no partner in the RTL, so
+  their macros' clocks were unmatched, and 26 relocator window base
+  registers read as different. The copies are now named as clones of their
+  gates, the registers are listed as restructured with the equivalence
+  checker's proof (signoff/otaru.toml), and ``--only rtl`` on the layout of
+  6658639 (run ``c2_rtl``) passed 7 of 7.
+- drc: M4.S.2 at 308 places in the windows sampled, each where an SRAM
+  signal pin lies 24 nm from the macro's own supply bar. The GDS merge had
+  drawn the macros from their LEF. With the SRAM cells left empty as black
+  boxes, ``--only drc,lvs,routing`` (run ``c2e_drc``) passed drc and lvs.
+- record: no row in runs/signoff.csv yet.
+
+7. Open
 =======
 
 The outline is wider than the 1.7:1 of the first plan, as spec section 6
-explains. DRC by the kit's deck and IR drop on the new die wait for the
-next whole sign-off run.
+explains. The whole sign-off run of the final layout with these fixes is
+recorded in runs/signoff_upright.rst.
