@@ -270,7 +270,8 @@ the frame row and the outline is wider than the 1.7:1 first planned.
 Adjacent macros keep a gap of 0.19 um, since abutting macros break the
 spacing of their edge obstructions on M1 to M4.
 
-Signals use M1 to M7. M8 and M9 carry only power.
+Signals use M1 to M7. M8 and M9 carry only power. The kit has no antenna
+rules, so the flow runs no antenna repair.
 
 7 Power and test
 ================
