@@ -38,7 +38,7 @@ LIB_GROUPS = ["AO_{vt}_TT_nldm_211120.lib.gz", "INVBUF_{vt}_TT_nldm_220122.lib.g
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
-INJECTIONS = ("idle-toggle",)
+INJECTIONS = ("idle-toggle", "partial-toggle")
 
 CELL_PATTERN = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(", re.M)
 MASTER_PATTERN = re.compile(r"^([A-Za-z0-9]+)_ASAP7_75t_(R|L|SL)$")
@@ -414,15 +414,15 @@ def main():
         cells = connections(netlist_text)
         for test, info in runs.items():
             duration, nets = read_window(info)
-            if args.inject == "idle-toggle" and test == "idle":
+            if args.inject == f"{test}-toggle":
                 forced = 0
                 for net in flop_outputs(cells):
                     if net in nets:
                         nets[net] = [duration // 2, info["cycles"]]
                         forced += 1
                 if forced == 0:
-                    raise CannotRun("no flop output found in the idle activity to inject")
-                print(f"injected: {forced} flop outputs toggle every cycle in the idle activity")
+                    raise CannotRun(f"no flop output found in the {test} activity to inject")
+                print(f"injected: {forced} flop outputs toggle every cycle in the {test} activity")
             pins, missing = write_saif(os.path.join(args.work, f"{test}.saif"), duration, nets, cells)
             beats = ", ".join(f"{port} {count / info['cycles']:.2f}" for port, count in info["beats"].items())
             print(f"activity {test}: cycles {info['first']} to {info['first'] + info['cycles']} "

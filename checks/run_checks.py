@@ -11,7 +11,7 @@ import sys
 import time
 
 # Each check: the keys its last lines report, its command, and the bad
-# inputs that must make it fail
+# inputs that must make it fail, each with the keys it must fail if not all
 CHECKS = [
     ("scan_shift", ["scan_shift"], ["checks/scan_shift.py", "{work}", "--netlist", "{netlist}"],
      ["swap", "scan-enable"]),
@@ -21,7 +21,7 @@ CHECKS = [
      ["frame-enable"]),
     ("power", ["idle_power", "partial_power"],
      ["checks/power.py", "{work}", "--netlist", "{netlist}", "--spef", "{spef}"],
-     ["idle-toggle"]),
+     [("idle-toggle", ["idle_power"]), ("partial-toggle", ["partial_power"])]),
     ("slvt_share", ["slvt_share"], ["checks/slvt_share.py", "{work}", "--netlist", "{netlist}"],
      ["slvt"]),
     ("gated_flops", ["gated_flops"], ["checks/gated_flops.py", "{work}", "--netlist", "{netlist}"],
@@ -90,9 +90,10 @@ def main():
 
     rows = []
     for name, keys, template, faults in chosen:
-        runs = [(None, f"{args.work}/{name}")] if not args.bad else \
-            [(fault, f"{args.work}/{name}_{fault}") for fault in faults]
-        for fault, work in runs:
+        faults = [fault if isinstance(fault, tuple) else (fault, keys) for fault in faults]
+        runs = [(None, f"{args.work}/{name}", keys)] if not args.bad else \
+            [(fault, f"{args.work}/{name}_{fault}", targets) for fault, targets in faults]
+        for fault, work, targets in runs:
             command = [part.format(work=work, netlist=args.netlist, spef=args.spef,
                                    def_file=args.def_file, synth=args.synth) for part in template]
             if fault:
@@ -104,6 +105,8 @@ def main():
                     outcome, figure = "ERROR", f"no result within {args.time_limit} s"
                 elif status == 2 or verdict is None:
                     outcome = "ERROR"
+                elif args.bad and key not in targets:
+                    continue
                 elif args.bad:
                     outcome = "CAUGHT" if verdict == "FAIL" and status == 1 else "MISSED"
                 elif verdict == "PASS":
