@@ -235,8 +235,8 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_DIR)/$(TOP).gds power-feeds-current views
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) checks
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) checks && exit $$status
 
 # ================================================================
 # Picture

@@ -40,4 +40,5 @@ grt_upright_b,ee9853f+uncommitted,grt,43.6,0.0,10.3,247,,
 grt_upright_c,0f979e9,grt,18.9,0.0,10.0,130,,
 route_upright_c,0f979e9,route,2.6,0.0,3.2,130,0,58506
 eco_upright_c,0f979e9,eco,16.0,0.0,14.3,130,0,58656
-signoff_upright,0f979e9,signoff,23.7,0,14.2,,0,58656
+signoff_c1,0f979e9,signoff,23.7,0,14.2,,0,58656
+signoff_upright,d636487,signoff,23.7,0,14.2,,0,58656
