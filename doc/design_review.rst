@@ -75,8 +75,8 @@ R13  Bitmap banks do not fit the head band    high   Four upright mirrored pairs
                                                      L1)
 R14  First die at 56% utilization             high   Die sized from synthesized area at 63%       CI floorplan check
 R15  IR drop at the frame row reads 3.0%      medium Several feed points a bump, M8/M9 straps     early IR run
-                                                     under every bump row and column              (1.77%); sign-off
-                                                                                                  ir still open
+                                                     under every bump row and column              (1.81%); sign-off
+                                                                                                  ir (2.15%)
 R16  A put's key reaches the hazard table     high   Key written from the port stage in cycle 3;  put_ingress
      128 cycles late under stalls                    tready low below three free entries          assertion, limit
 ==== ======================================== ====== ============================================ =====================
