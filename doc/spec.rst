@@ -147,8 +147,11 @@ synthesis gave 92,127 cells, but the relocator's CRC check was then an
 unpipelined chain that missed the clock by 4.5 ns, and synthesis
 relaxed the whole clock around it. Once that and the other late paths
 were cut, the same synthesis gave 85,302 cells at four heads (runs/,
-commit 7bbe785), with each head about 6,900 cells. Three heads come
-nearest to 80,000 cells, so ``NUM_HEADS`` is 3 and the pool has four
+commit 7bbe785). On the frozen RTL three heads synthesize to 75,968
+cells and four heads to 86,087 (runs/synth_heads.rst, commit 3f5dfa8).
+A head is about 7,200 cells, and with the frame that comes with it and
+the wider frame steering a further head adds about 10,100. Three heads
+come nearest to 80,000 cells, so ``NUM_HEADS`` is 3 and the pool has four
 frames (eight 256x256 macros, 24 macros in all). Hints 0 and 3 share
 head 0.
 

@@ -42,3 +42,5 @@ route_upright_c,0f979e9,route,2.6,0.0,3.2,130,0,58506
 eco_upright_c,0f979e9,eco,16.0,0.0,14.3,130,0,58656
 signoff_c1,0f979e9,signoff,23.7,0,14.2,,0,58656
 signoff_upright,d636487,signoff,23.7,0,14.2,,0,58656
+synth_heads_3,3f5dfa8,synth,-271,,,,,54211
+synth_heads_4,3f5dfa8,synth,-310,,,,,61142
