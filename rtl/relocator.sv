@@ -1268,9 +1268,13 @@ module relocator
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_base
+    logic [14:0] low_sum;
+    assign low_sum = {1'b0, map_field[13:0]} + {1'b0, victim_segment, (half == 1) ? 1'b1 : 1'b0};
+
     always_ff @(posedge gated_clk) begin
       if (!idle) begin
-        {base_carry[half], base_low[half]} <= {1'b0, map_field[13:0]} + {1'b0, victim_segment, 1'(half)};
+        base_carry[half]  <= low_sum[14];
+        base_low[half]    <= low_sum[13:0];
         window_base[half] <= {map_field[25:14] + {11'd0, base_carry[half]}, base_low[half]};
       end
     end
