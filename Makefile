@@ -256,8 +256,8 @@ doc/layout.png: $(PICTURE_DEF) $(FLOW_DIR)/picture.tcl
 # Checks
 # ================================================================
 
-check-floorplan: $(PLACE_DIR)/place.odb
-	STAGE_DIR=$(PLACE_DIR) STAGE_IN=$< $(PNR) $(FLOW_DIR)/check_floorplan.tcl
+check-floorplan: $(PLACE_DIR)/place.odb $(NETLIST)
+	STAGE_DIR=$(PLACE_DIR) STAGE_IN=$< SYNTH_NETLIST=$(NETLIST) $(PNR) $(FLOW_DIR)/check_floorplan.tcl
 
 versions:
 	@$(TOOL_VERSIONS)

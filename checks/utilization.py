@@ -11,12 +11,11 @@ import sys
 import time
 
 KEY = "utilization"
-START_RANGE = (0.60, 0.66)
+START_RANGE = (0.62, 0.64)
 FINAL_LIMIT = 0.75
 DEFAULT_HALO_UM = 1.0
 SHRINK = 0.75
 
-LEF_DIR = "/opt/orfs/flow/platforms/asap7/lef"
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 SWAPPED = {"E", "W", "FE", "FW"}
 CELL_PATTERN = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(", re.M)
@@ -36,9 +35,13 @@ def read_lefs():
     """Size and class of every cell and macro, and the size of every site."""
     masters = {}
     sites = {}
-    paths = sorted(glob.glob(os.path.join(LEF_DIR, "*.lef")))
+    platform = os.environ.get("PLATFORM_DIR")
+    if not platform:
+        raise CannotRun("PLATFORM_DIR is not set")
+    lef_dir = os.path.join(platform, "lef")
+    paths = sorted(glob.glob(os.path.join(lef_dir, "*.lef")))
     if not paths:
-        raise CannotRun(f"no LEF files in {LEF_DIR}")
+        raise CannotRun(f"no LEF files in {lef_dir}")
     for path in paths:
         with open(path) as handle:
             text = handle.read()
@@ -261,7 +264,7 @@ def main():
     print(f"time: {time.time() - started:.1f} s")
 
     passed = START_RANGE[0] <= start <= START_RANGE[1] and final <= FINAL_LIMIT and not outside
-    figure = (f"starting {start:.1%} (60 to 66%), final {final:.1%} (at most 75%) of {core_area:.0f} um2 of core"
+    figure = (f"starting {start:.1%} (62 to 64%), final {final:.1%} (at most 75%) of {core_area:.0f} um2 of core"
               + (f", {len(outside)} components outside the die" if outside else ""))
     finish(passed, figure)
 

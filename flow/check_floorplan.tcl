@@ -44,6 +44,49 @@ if {$utilization < 0.55 || $utilization > 0.75} {
   fail [format "utilization %.1f%% outside 55 to 75%%" [expr {100 * $utilization}]]
 }
 
+# ================================================================
+# Outline
+# ================================================================
+
+# Core aspect ratio between 1.6 and 1.8, and the synthesized cells with the
+# macros between 62 and 64% of the core, as the die was sized
+set core_width  [microns [$core dx]]
+set core_height [microns [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+puts [format "check: core %.2f x %.2f um, aspect %.2f" $core_width $core_height $aspect]
+if {$aspect < 1.6 || $aspect > 1.8} {
+  fail [format "core aspect ratio %.2f outside 1.6 to 1.8" $aspect]
+}
+
+set channel [open $env(SYNTH_NETLIST)]
+set text [read $channel]
+close $channel
+set synth_area 0.0
+set synth_count 0
+foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s} $text] {
+  set found [[ord::get_db] findMaster $master]
+  if {$found eq "NULL"} {
+    fail "synthesized cell $master has no LEF view"
+    continue
+  }
+  set synth_area [expr {$synth_area + double([$found getWidth]) * [$found getHeight]}]
+  incr synth_count
+}
+if {$synth_count == 0} {
+  fail "no cells read from $env(SYNTH_NETLIST)"
+}
+set macro_area 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
+}
+set start [expr {($synth_area + $macro_area) / (double([$core dx]) * [$core dy])}]
+puts [format "check: starting utilization %.1f%% (%d synthesized cells and %d macros)" \
+  [expr {100 * $start}] $synth_count [llength $macros]]
+if {$start < 0.62 || $start > 0.64} {
+  fail [format "starting utilization %.1f%% outside 62 to 64%%" [expr {100 * $start}]]
+}
+
 foreach inst $cells {
   if {![$inst isPlaced]} {
     fail "[$inst getName] is not placed"
@@ -210,9 +253,12 @@ foreach macro $macros {
   }
 }
 
-# Frame channels at least 13 um wide
-set frames [lsort -integer -index 0 [lmap macro $macros {
-  expr {[[$macro getMaster] getName] eq "fakeram7_256x256" ? [list [[$macro getBBox] xMin] $macro] : [continue]}}]]
+# Frame channels at least 13 um wide, the frames taken row by row from the
+# south-west
+set frames [lsort -integer -index 1 [lsort -integer -index 0 [lmap macro $macros {
+  expr {[[$macro getMaster] getName] eq "fakeram7_256x256" ?
+    [list [[$macro getBBox] xMin] [[$macro getBBox] yMin] $macro] : [continue]}}]]]
+set frames [lmap entry $frames {list [lindex $entry 0] [lindex $entry 2]}]
 foreach {left right} $frames {
   set gap [microns [expr {[[[lindex $right 1] getBBox] xMin] - [[[lindex $left 1] getBBox] xMax]}]]
   if {$gap < 13.0} {

@@ -50,28 +50,36 @@ set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_width  [expr {sqrt($core_area * $aspect)}]
 set core_height [expr {$core_area / $core_width}]
 
-# The frame row and the segment table beside it set the least width: two
-# 256x256 macros and one 13 um channel a frame, with a gap of four M4 tracks
-# between frames because abutting macros broke the spacing rule of their own
-# edge obstructions on M1 to M4, then two facing pairs of
-# upright 2048x39 macros, each pair on a 14 um channel. The bands from south to
-# north, and the table column with the heap macros above it, set the least
-# height.
+# The frames stand in two rows of mirrored pairs in the south-west, the
+# lower row on the south edge and the rest over its western pairs, each pair
+# facing a 13 um channel, with a gap of four M4 tracks between adjacent macros
+# because abutting macros broke the spacing rule of their own edge
+# obstructions on M1 to M4. The segment table stands in the south-east as two
+# facing pairs of upright 2048x39 macros on 14 um channels, with the heap
+# macros above it. The stretch of the south edge between the lower frame row
+# and the table stays open for the clock, reset and scan ports. The two frame
+# rows, the heads' band and the interface band set the least height.
 set frame_pitch    [expr {ceil($frame_width / 0.048 - 1e-6) * 0.048}]
-set pair_gap       0.192
-set frame_row      [expr {$frame_count * $frame_pitch + $frame_count / 2 * (13.008 + $pair_gap) - $pair_gap}]
+set macro_gap      0.192
+set frame_channel  13.008
+set frame_pairs    [expr {$frame_count / 2}]
+set lower_pairs    [expr {($frame_pairs + 2) / 2}]
+set lower_row      [expr {$lower_pairs * (2 * $frame_pitch + $frame_channel + $macro_gap) - $macro_gap}]
 set table_gap      2.016
 set table_channel  14.064
 set table_block    [expr {2 * $table_gap + 4 * 20.352 + 2 * $table_channel}]
-set table_column   [expr {166.608 + 2.0 + 40.0}]
-set frame_band     84.00
-set head_band      65.00
+set south_opening  24.00
+set frame_rows     [expr {2 * 84.0 + $macro_gap}]
+set head_band      24.00
 set interface_band 30.00
-if {$core_width < $frame_row + $table_block} {
-  set core_width  [expr {$frame_row + $table_block}]
-  set core_height [expr {$core_area / $core_width}]
+if {$core_width < $lower_row + $south_opening + $table_block} {
+  error [format "core of %.2f um is narrower than the south row needs (%.2f um)" \
+    $core_width [expr {$lower_row + $south_opening + $table_block}]]
 }
-set core_height [expr {max($core_height, $frame_band + $head_band + $interface_band, $table_column)}]
+if {$core_height < $frame_rows + $head_band + $interface_band} {
+  error [format "core of %.2f um is lower than the frame rows and bands need (%.2f um)" \
+    $core_height [expr {$frame_rows + $head_band + $interface_band}]]
+}
 
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
@@ -191,26 +199,28 @@ proc macro_size {inst} {
 }
 
 # ================================================================
-# Segment table and heap macros
+# Segment table
 # ================================================================
 
-# Each channel is kept as {name box macros} for its fence
+# Each channel is kept as {name box macros open} for its fence and its
+# mouth, open being 0 for a channel that ends under another row of macros
 set channels {}
 
-# Two facing pairs of upright macros east of the frame row, standing on the
-# south edge with their pins on the channels. Turned, their M4 pins lie
-# across the macros' own M4 supply bars, and the router left 825 faults there.
+# Two facing pairs of upright macros in the south-east corner, with their
+# pins on the channels. Turned, their M4 pins lie across the macros' own M4
+# supply bars, and the router left 825 faults there.
 set segments [macros_of fakeram7_2048x39]
 set east_facing [orient_toward [[lindex $segments 0] getMaster] east 0]
 set west_facing [orient_toward [[lindex $segments 0] getMaster] west 0]
 lassign [macro_size [lindex $segments 0]] segment_width segment_height
-set x [snap_up [expr {$core_left + $frame_row + $table_gap}]]
+set table_left [snap_down [expr {$core_right - $table_block - 0.048}]]
+set x [expr {$table_left + $table_gap}]
 foreach {west east} $segments table {0 1} {
   place_at $west $x $core_bottom $east_facing
   set x [expr {$x + $segment_width + $table_channel}]
   place_at $east $x $core_bottom $west_facing
   lappend channels table_$table [list [expr {$x - $table_channel}] $core_bottom $x \
-    [expr {$core_bottom + $segment_height}]] [list $west $east]
+    [expr {$core_bottom + $segment_height}]] [list $west $east] 1
   set x [snap_up [expr {$x + $segment_width + $table_gap}]]
 }
 if {$x - $table_gap > $core_right + 1e-6} {
@@ -218,72 +228,88 @@ if {$x - $table_gap > $core_right + 1e-6} {
 }
 set table_top [expr {$core_bottom + $segment_height}]
 
-# Heap levels 6 and 7 stacked on the east edge above the table, pins facing
-# the heap logic
-set heap_y [snap_up [expr {$table_top + 2.0}]]
-foreach master_name {fakeram7_64x28 fakeram_32x46} {
-  foreach inst [macros_of $master_name] {
-    lassign [macro_size $inst] width height
-    place_at $inst [snap_down [expr {$core_right - $width}]] $heap_y [orient_toward [$inst getMaster] west 0]
-    set heap_y [snap_up [expr {$heap_y + $height + 1.0}]]
-  }
-}
-
 # ================================================================
-# Frame row
+# Frame rows
 # ================================================================
 
 # Mirrored pairs from the south-west corner, each pair facing its own 13 um
-# channel.
-# The channel width is fixed rather than spread over the core, since with
-# fewer pairs than the row has room for the channels grew to 53 um and drew
-# foreign logic in.
+# channel, the upper row's channels over those of the lower row's western
+# pairs, so that each covered channel opens into the one above it. The
+# channel width is fixed, since channels spread over the row grew to 53 um
+# and drew foreign logic in. A single upper pair leaves the band over the
+# eastern pairs open from their channel mouths to the page pins.
 set frames [macros_of fakeram7_256x256]
 lassign [macro_size [lindex $frames 0]] frame_width frame_height
-set pair_count [expr {[llength $frames] / 2}]
-set frame_channel 13.008
-if {2 * $pair_count * $frame_width + $pair_count * $frame_channel > $core_width} {
-  error [format "frame row of %d pairs is wider than the core (%.2f um)" $pair_count $core_width]
-}
 set west_orient [orient_toward [[lindex $frames 0] getMaster] east 0]
 set east_orient [orient_toward [[lindex $frames 0] getMaster] west 0]
-for {set pair 0} {$pair < $pair_count} {incr pair} {
-  set x [expr {$core_left + $pair * (2 * $frame_width + $frame_channel + $pair_gap)}]
-  place_at [lindex $frames [expr {2 * $pair}]] $x $core_bottom $west_orient
+set pair_pitch  [expr {2 * $frame_width + $frame_channel + $macro_gap}]
+set upper_row   [snap_up [expr {$core_bottom + $frame_height + $macro_gap}]]
+for {set pair 0} {$pair < $frame_pairs} {incr pair} {
+  set lower  [expr {$pair < $lower_pairs}]
+  set column [expr {$lower ? $pair : $pair - $lower_pairs}]
+  set y [expr {$lower ? $core_bottom : $upper_row}]
+  set x [expr {$core_left + $column * $pair_pitch}]
+  place_at [lindex $frames [expr {2 * $pair}]] $x $y $west_orient
   set x [expr {$x + $frame_width + $frame_channel}]
-  place_at [lindex $frames [expr {2 * $pair + 1}]] $x $core_bottom $east_orient
-  lappend channels frame_$pair [list [expr {$x - $frame_channel}] $core_bottom $x [expr {$core_bottom + $frame_height}]] \
-    [lrange $frames [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+  place_at [lindex $frames [expr {2 * $pair + 1}]] $x $y $east_orient
+  set covered [expr {$lower && $pair < $frame_pairs - $lower_pairs}]
+  lappend channels frame_$pair [list [expr {$x - $frame_channel}] $y $x [expr {$y + $frame_height}]] \
+    [lrange $frames [expr {2 * $pair}] [expr {2 * $pair + 1}]] [expr {!$covered}]
 }
-set frame_top [expr {$core_bottom + $frame_height}]
-set frame_right [expr {$core_left + $pair_count * (2 * $frame_width + $frame_channel + $pair_gap) - $pair_gap}]
+set frame_right [expr {$core_left + $lower_pairs * $pair_pitch - $macro_gap}]
 
 # ================================================================
-# Bitmap banks
+# Bitmap banks and heap macros
 # ================================================================
 
-# Four mirrored pairs of upright banks under the interface band, toward the
-# AXI4 pins and ending over the east end of the frame row, each pair facing an
-# 8 um channel. Turned banks left 2,384 router faults on M4, where their pins
-# meet the macros' own supply bars. Placed 5.4 um above the frame row, they
-# covered two frame channel mouths, and the global routes overflowed 247
-# tracks there against 130 with the banks up here.
+# Two rows of two mirrored pairs of upright banks under the interface band,
+# toward the AXI4 pins and ending over the west edge of the table, each pair facing an 8 um
+# channel, the upper channels over the lower. Turned banks left 2,384 router
+# faults on M4, where their pins meet the macros' own supply bars. On the
+# south edge they closed it to logic, and the scan outputs, stitched at the
+# north, missed their budget by 130 ps over the macros.
 set bitmap_channel 8.016
 set banks [macros_of fakeram_256x64]
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set west_orient [orient_toward [[lindex $banks 0] getMaster] east 0]
 set east_orient [orient_toward [[lindex $banks 0] getMaster] west 0]
 set bitmap_pairs  [expr {[llength $banks] / 2}]
-set bitmap_right  $frame_right
-set bitmap_left   [snap_down [expr {$bitmap_right - $bitmap_pairs * (2 * $bank_width + $bitmap_channel + $pair_gap) + $pair_gap}]]
-set bitmap_bottom [snap_down [expr {$core_top - $interface_band - $bank_height}]]
+set bitmap_pitch  [expr {2 * $bank_width + $bitmap_channel + $macro_gap}]
+set bitmap_left   [snap_down [expr {$table_left - $bitmap_pairs / 2 * $bitmap_pitch + $macro_gap}]]
+set bitmap_upper  [snap_down [expr {$core_top - $interface_band - $bank_height}]]
+set bitmap_lower  [snap_down [expr {$bitmap_upper - $macro_gap - $bank_height}]]
+if {$bitmap_lower < $upper_row + 20.0} {
+  error [format "bitmap banks start at %.2f um, too near the lower frame row (%.2f um)" $bitmap_lower $upper_row]
+}
 for {set pair 0} {$pair < $bitmap_pairs} {incr pair} {
-  set x [expr {$bitmap_left + $pair * (2 * $bank_width + $bitmap_channel + $pair_gap)}]
-  place_at [lindex $banks [expr {2 * $pair}]] $x $bitmap_bottom $west_orient
+  set lower [expr {$pair < $bitmap_pairs / 2}]
+  set y [expr {$lower ? $bitmap_lower : $bitmap_upper}]
+  set x [expr {$bitmap_left + ($pair % ($bitmap_pairs / 2)) * $bitmap_pitch}]
+  place_at [lindex $banks [expr {2 * $pair}]] $x $y $west_orient
   set x [expr {$x + $bank_width + $bitmap_channel}]
-  place_at [lindex $banks [expr {2 * $pair + 1}]] $x $bitmap_bottom $east_orient
-  lappend channels bitmap_$pair [list [expr {$x - $bitmap_channel}] $bitmap_bottom $x \
-    [expr {$bitmap_bottom + $bank_height}]] [lrange $banks [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+  place_at [lindex $banks [expr {2 * $pair + 1}]] $x $y $east_orient
+  lappend channels bitmap_$pair [list [expr {$x - $bitmap_channel}] $y $x [expr {$y + $bank_height}]] \
+    [lrange $banks [expr {2 * $pair}] [expr {2 * $pair + 1}]] [expr {!$lower}]
+}
+
+# Heap levels 6 and 7 above the table in two columns from the east edge,
+# pins facing the heap logic to the west, each column 6 um clear of the pins
+# of the one east of it
+set heap_x [expr {$core_right}]
+set heap_y [snap_up [expr {$table_top + 2.0}]]
+foreach master_name {fakeram7_64x28 fakeram_32x46} {
+  set column_width 0.0
+  set y $heap_y
+  foreach inst [macros_of $master_name] {
+    lassign [macro_size $inst] width height
+    set column_width [expr {max($column_width, $width)}]
+    place_at $inst [snap_down [expr {$heap_x - $width}]] $y [orient_toward [$inst getMaster] west 0]
+    set y [snap_up [expr {$y + $height + 1.0}]]
+  }
+  if {$y > $core_top - $interface_band + 1.0} {
+    error [format "heap macros reach %.2f um, into the interface band" $y]
+  }
+  set heap_x [expr {$heap_x - $column_width - 6.0}]
 }
 
 # ================================================================
@@ -292,7 +318,8 @@ for {set pair 0} {$pair < $bitmap_pairs} {incr pair} {
 
 # Rows are cut clear of each channel mouth, 6.48 um deep and 8 um wider than
 # the channel either side, so that the wires leaving a channel have room to
-# turn before they meet the logic. Every channel opens to the north.
+# turn before they meet the logic. Every channel opens to the north, those
+# of a lower row into the channel above them.
 proc cut_rows {x1 y1 x2 y2} {
   set cut 0
   foreach row [$::block getRows] {
@@ -325,11 +352,11 @@ proc cut_rows {x1 y1 x2 y2} {
 set mouth_depth 6.48
 set mouth_side  8.0
 set rows_cut 0
-foreach {name channel macros} $channels {
+foreach {name channel macros open} $channels {
   lassign [lmap value $channel {expr {round($value * $dbu)}}] x1 y1 x2 y2
   set depth [expr {round($mouth_depth * $dbu)}]
   set side  [expr {round($mouth_side * $dbu)}]
-  if {[regexp {^(frame|table)_} $name]} {
+  if {$open && [regexp {^(frame|table)_} $name]} {
     incr rows_cut [cut_rows [expr {$x1 - $side}] $y2 [expr {$x2 + $side}] [expr {$y2 + $depth}]]
   }
 }
@@ -356,11 +383,11 @@ if {[dict size $row_positions] != $row_count} {
 
 # The placer does not see these soft blockages. They mark the channels for the
 # resizer, and placement turns each into a fence once the cells have places.
-foreach {name box macros} $channels {
+foreach {name box macros open} $channels {
   lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
   set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
   $blockage setSoft
 }
-puts "floorplan: [expr {[llength $channels] / 3}] channels"
+puts "floorplan: [expr {[llength $channels] / 4}] channels"
 
 write_stage floorplan

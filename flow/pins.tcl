@@ -84,6 +84,36 @@ for {set chain 0} {$chain < 32} {incr chain} {
 }
 set middle [list scan_en scan_mode core_rst_n clk_core fab_rst_n clk_fab]
 set south [concat [lrange $scan_pairs 0 31] $middle [lrange $scan_pairs 32 end]]
-spread $south south [expr {$die_left + $corner}] [expr {$die_right - $corner}]
+
+# The south ports take the widest stretch of the edge that no macro stands
+# on, since a scan output stitched far from a port covered by macros missed
+# its budget over wire that no buffer can break.
+set core [$block getCoreArea]
+set covered {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] <= [$core yMin]} {
+    lappend covered [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set open_from $die_left
+set best {0 0}
+foreach span [lsort -real -index 0 $covered] {
+  lassign $span left right
+  if {$left - $open_from > [lindex $best 1] - [lindex $best 0]} {
+    set best [list $open_from $left]
+  }
+  set open_from [expr {max($open_from, $right)}]
+}
+if {$die_right - $open_from > [lindex $best 1] - [lindex $best 0]} {
+  set best [list $open_from $die_right]
+}
+lassign $best open_left open_right
+puts [format "pins: south ports on %.1f to %.1f um" $open_left $open_right]
+if {$open_right - $open_left < 20.0} {
+  error [format "the widest open stretch of the south edge is %.1f um" [expr {$open_right - $open_left}]]
+}
+spread $south south [expr {$open_left + $corner}] [expr {$open_right - $corner}]
 
 write_stage pins
