@@ -91,3 +91,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_page_cycles"
 max = 512
+
+# Outline at 63% starting utilization: four heads' synthesized cells
+# (about 16,500 um2) and the 26 macros (47,400 um2) give about 104,000 um2
+[[goal]]
+figure = "die_area_um2"
+max = 106000
