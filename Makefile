@@ -74,6 +74,7 @@ include flow/views.mk
 include checks/checks.mk
 -include protocol/protocol.mk
 -include tb/bench.mk
+include tb/unit/unit.mk
 
 # ================================================================
 # Input hashes

@@ -26,7 +26,7 @@ module ingress_tb
   initial begin
     #200000;
     $display("FAIL watchdog at cycle %0d", cycle);
-    $finish;
+    $fatal(1);
   end
 
   function automatic void fail(input string text);
@@ -121,6 +121,8 @@ module ingress_tb
   logic                 drain_req;
   logic                 drain_done;
 
+  logic [15:0]          victim_errors = '0;
+
   logic [127:0]         idx_tdata;
   logic [1:0]           idx_tuser;
   logic                 idx_tvalid;
@@ -157,7 +159,7 @@ module ingress_tb
     .cst_units (cst_units), .cst_time (cst_time),
     .cnot_valid (cnot_valid), .cnot_ready (cnot_ready), .cnot_data (cnot_data),
     .stat_heap_count (STAT_HEAP), .stat_victim_busy (1'b1), .stat_victim_seg (STAT_SEG),
-    .stat_victim_pages (STAT_PAGES)
+    .stat_victim_pages (STAT_PAGES), .stat_victim_errors (victim_errors)
   );
 
   hazard_table u_hazard_table (
@@ -227,7 +229,6 @@ module ingress_tb
   int unknown_expect = 0;
   int malformed_expect = 0;
   int overflow_expect = 0;
-  int victim_answers = 0;
   int flush_expect = 0;
   int flush_seen = 0;
   int rebuild_expect = 0;
@@ -311,7 +312,8 @@ module ingress_tb
       return;
     end
 
-    expect_beat.data  = {model_sequence, 14'd0, 2'(hint), 3'd0, 13'(len), key, 128'd0};
+    // Header words 1 and 0 in words 3 and 2 of the beat, marker bit set
+    expect_beat.data  = {model_sequence, 7'd0, 1'b1, 6'd0, 2'(hint), 3'd0, 13'(len), key, 128'd0};
     expect_beat.first = 1'b1;
     expect_beat.last  = (len == 0);
     expect_beat.head  = 3'(hint % NUM_HEADS);
@@ -421,11 +423,17 @@ module ingress_tb
     add_control(beat, 0);
   endtask
 
+  // The relocator's error count is held until the read has answered
+  task automatic check_victim(input logic [15:0] count);
+    victim_errors = count;
+    add_read(REG_VICTIM, {32'd0, count, 1'b0, STAT_PAGES});
+    wait_quiet();
+  endtask
+
   task automatic add_victim_packets();
     logic [255:0] beat;
     beat = control_beat(OP_VIC_ANS);
     vans_expect.push_back(beat[8]);
-    victim_answers++;
     add_control(beat, 0);
     beat = control_beat(OP_VIC_END);
     vend_expect.push_back({beat[46:32], beat[28:16]});
@@ -914,9 +922,12 @@ module ingress_tb
     add_read(8'h07, 64'h0);
     add_read(8'h20, 64'h0);
     add_read(REG_STATUS, {19'd0, STAT_SEG, 15'd0, 1'b1, STAT_HEAP, 4'd0, 4'd0});
-    add_read(REG_VICTIM, {32'd0, 16'(victim_answers), 1'b0, STAT_PAGES});
     add_read(REG_COUNTERS, {16'd0, 16'd0, 16'(malformed_expect), 16'(unknown_expect)});
     wait_quiet();
+    check_victim(16'd0);
+    check_victim(16'd1);
+    check_victim(16'hA5C3);
+    check_victim(16'hFFFF);
     if (gc_enable !== 1'b1 || idle_seal_cycles !== 20'h12345 || rebuild_period !== 16'hBEEF
         || map_base !== 40'hAB_CDEF_0000)
       fail("register outputs differ from the writes");
@@ -979,8 +990,10 @@ module ingress_tb
              overflow_expect, low_water_expect, exhausted_expect);
     if (errors == 0)
       $display("PASS");
-    else
+    else begin
       $display("FAIL %0d errors", errors);
+      $fatal(1);
+    end
     $finish;
   end
 
