@@ -56,16 +56,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-# The comparison with the RTL finds the next states of the relocator's
-# window base registers different from synthesis's logic for them (26
-# registers). The equivalence checker proves the synthesized netlist equal
-# to the RTL, these registers included (make equiv), the equiv check proves
-# the final netlist equal to the synthesized one, and the construct alone,
-# simulated against its synthesized netlist with random inputs, matched.
-[[retimed]]
-registers = ["u_relocator.base_carry*", "u_relocator.window_base*"]
-reason    = "window base and carry logic as synthesis builds it, proved equal to the RTL by the equivalence checker"
-
 # ================================================================
 # Structure
 # ================================================================
