@@ -10,7 +10,10 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. A
 second reading of the plan added five cases (S1 to S5), model checking
 of the ordering protocol added six counterexamples (M1 to M6), and the
-first layouts added four findings (L1 to L4).
+first layouts added four findings (L1 to L4). The review of the
+first full pass added the outline findings (V1 to V4) and seven more
+(F1 to F7), and the 1.7:1 floorplan was read against the requirements
+by an engineer who had no part in it (P1 to P4).
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. A bench run is named by its
 ``+test`` plusarg (tb/otaru_tb.sv), and a model by its file (protocol/).
@@ -134,8 +137,9 @@ SRAM clocking of the plan, are listed below.
 Row  Failing case                             Sev.   Fix or reason                                Covered by
 ==== ======================================== ====== ============================================ =====================
 L1   Turned SRAMs: their M4 supply bars lie   high   Every SRAM upright. The segment table        CI floorplan check
-     across the M4 pins, 825 router faults           stands beside the frame row on the south     (turned macro),
-     at the segment table                            edge, so the outline is 2.1:1, not 1.7:1     runs/route_upright
+     across the M4 pins, 825 router faults           stands beside the frames on the south edge,  (turned macro),
+     at the segment table                            and the frames take two rows to keep 1.7:1   runs/route_upright,
+                                                                                                  floorplan_two_rows
 L2   Abutting frame and bitmap macros break   medium A 0.19 um gap between adjacent macros        runs/route_upright
      the spacing of their edge obstructions                                                       (router markers)
 L3   Bitmap banks over two frame channel      medium Bitmap banks under the interface band        runs/route_upright
@@ -145,4 +149,55 @@ L4   Copies of a unit's clock gate that the   medium Each copy is named as a clo
      layout makes beside far SRAMs have no           it copies, which the comparison then pairs   (macros), make equiv
      partner in the RTL, so the comparison           with it
      with the RTL can't pair 13 macro clocks
+==== ======================================== ====== ============================================ =====================
+
+7 Outline and closure
+=====================
+
+The findings on the 1.7:1 outline, and on the checks of the first full
+pass, are listed below.
+
+==== ======================================== ====== ============================================ =====================
+Row  Failing case                             Sev.   Fix or reason                                Covered by
+==== ======================================== ====== ============================================ =====================
+V1   Core sized from placed cells leaves no   medium Die sized from the synthesized cells         CI floorplan check
+     margin in the height                            (13,003 um2) and macros at 63%: 384.6 by     (aspect, starting
+                                                     226.3 um, placed near 67%                    utilization)
+V2   No room for the heap above the table     medium Heap macros in two columns above the table,  runs/floorplan_two_rows
+                                                     heap logic in the band over the table and    (placement)
+                                                     in the south opening
+V3   Channel logic pushed into the logic      medium Not met as written: synthesis builds the     runs/floorplan_two_rows
+     band, 790 nets a pair cross the upper           read select as one AND-OR across all frames  (global route, 0
+     row                                             in page egress, so no per-pair mux exists    router markers)
+                                                     to fence, and steering in a channel would
+                                                     bring every head's bus into it. The fences
+                                                     hold each pair's address and enable logic,
+                                                     and a single upper pair leaves the eastern
+                                                     mouths open to the band.
+V4   IR at three heads near the 2.4% limit    high   Balanced M9 straps under the bumps, 2.0 um   ir_early (1.49%),
+                                                     M8 and M9 straps, M7 at 5.4 um               sign-off ir
+F1   The [[retimed]] entry names registers    medium The carry is written as a plain sum and the  sign-off rtl (7 of 7
+     that synthesis did not move                     entry is dropped                             without the entry)
+F2   The rtl check's tool row rests on a      medium Kept only if the next whole run shows it     whole sign-off run
+     solver conflict limit of 100 against            again, with what it showed
+     3,000
+F3   The power window may hold no heap        high   The workload window opens on a rebuild       power_top share line,
+     rebuild                                         request and holds puts and relocation        checks/power.py
+F4   Review case S5 has no test               high   Unit bench of the log's last page            tb/unit/log_head_tb
+                                                                                                  (make unit, unit-bad)
+F5   Run records from uncommitted trees       low    Every deciding run names its commit          runs/runs.csv
+F6   The utilization check names the kit by   low    The kit's place comes from PLATFORM_DIR      make checks
+     an absolute path
+F7   VDD bumps fed at half the points of VSS  high   Straps centred on the bumps, 112 feed        make power-feeds,
+     (64 against 128)                                points on each supply                        sign-off ir
+P1   Frame fences hold only the address       medium As V3                                        runs/floorplan_two_rows
+     muxes (16 to 20 cells a pair)
+P2   The logic band over the eastern pairs    medium None needed at this size: the routed setup   sign-off slack
+     is 50 to 62% dense, little room for             slack is positive
+     buffers
+P3   Index egress sits 60 um east of its      low    None: the port registers stand under the     sign-off slack
+     pins, page output registers at a median         pins and the paths meet their budgets        (port budgets)
+     height of 123 um
+P4   The floorplan IR check loads only the    medium The sign-off ir check adds the cells'        sign-off ir
+     SRAM power                                      power at the full-load window
 ==== ======================================== ====== ============================================ =====================

@@ -235,11 +235,14 @@ settle.
 ===========
 
 The die is sized from the synthesized cell area and the macro area at
-63% utilization, the long edge north. The frame row and the segment table
-stand side by side on the south edge and set the width, so the core comes
-to about 432 by 209 um (2.1:1). All wide interfaces are on the north edge
-in the neighbours' pin order, west to east: put, idx, page, vic, axi
-(1,677 pins). Clocks, resets and scan are on the south edge.
+63% starting utilization with an aspect ratio of 1.7, the long edge
+north. The three-head netlist (13,003 um2 of cells and 41,822 um2 of
+macros) gives a core of 384.6 by 226.3 um and a die of 389.0 by 230.6
+um (89,688 um2). All wide interfaces are on the north edge in the
+neighbours' pin order, west to east: put, idx, page, vic, axi (1,677
+pins, alternating M5 and M7). Clocks, resets and scan (70 pins) take the
+stretch of the south edge between the frames and the segment table,
+which no macro covers.
 
 The regions of the die are listed below.
 
@@ -249,18 +252,23 @@ Region          Contents
 Interface band  30 um under the north edge: port registers and skid
                 buffers under their pins, AXI4 FIFOs and clk_fab
                 logic under the AXI4 pins
-Head band       put parser and hazard table at the west, heads
-                across the west and centre, relocator at the
-                centre-east, four mirrored pairs of bitmap banks
-                under the interface band toward the AXI4 pins, each
-                pair facing an 8 um channel
-Frame row       south edge, west: four mirrored pairs of 256x256
-                macros, each pair facing a 13 um channel with its
-                read mux and write steering
-Segment table   south edge, east of the frame row: two facing pairs
-                of 2048x39 macros, each pair on a 14 um channel
-                with the table's pin logic, and the heap macros on
-                the east edge above them
+Logic band      28 um over the upper frame pair and 112 um over the
+                eastern frame pairs: put parser and hazard table at
+                the west, heads, frame pool and page egress over the
+                frame channel mouths, relocator and index egress in
+                the centre, heap and scheduler toward the table
+Frame rows      south-west: three mirrored pairs of 256x256 macros on
+                the south edge and the fourth pair over the western
+                one, each pair facing a 13 um channel that holds its
+                read mux and write steering in a fence. The upper
+                channel lies over the lower, which opens into it.
+Bitmap banks    two rows of two mirrored pairs under the interface
+                band toward the AXI4 pins, ending over the table's
+                west edge, each pair facing an 8 um channel
+Segment table   south-east: two facing pairs of 2048x39 macros, each
+                pair on a 14 um channel with the table's pin logic,
+                and the heap macros in two columns above them on the
+                east edge
 =============== ===================================================
 
 Every SRAM stands upright. The macros' signal pins are 24 nm squares on
@@ -268,10 +276,13 @@ M4 along one edge, between the macros' own M4 supply bars. Turned by 90
 degrees, the bars lie across the only way out of each pin, and the router
 left 825 faults at the turned segment table macros and 2,384 at turned
 bitmap banks (runs/route_upright.rst). An upright 2048x39 macro is 167 um
-tall, too tall for a band under the frame row, so the table stands beside
-the frame row and the outline is wider than the 1.7:1 first planned.
-Adjacent macros keep a gap of 0.19 um, since abutting macros break the
-spacing of their edge obstructions on M1 to M4.
+tall, so the table stands on the south edge beside the frames, and the
+frames take two rows to leave it room in a 1.7:1 outline. A single
+upper pair keeps the band over the eastern pairs open from their channel
+mouths to the page pins. Adjacent macros keep a gap of 0.19 um, since
+abutting macros break the spacing of their edge obstructions on M1 to
+M4. The arrangements tried on the way there are given in
+runs/floorplan_two_rows.rst.
 
 Signals use M1 to M7. M8 and M9 carry only power. The kit has no antenna
 rules, so the flow runs no antenna repair.
@@ -287,8 +298,11 @@ Optimization in a Parallel Multiplier Using Voltage Islands" (section II)
 describes: an idle head holds its aligner and CRC inputs still. In idle
 only the put parser's first stage listens for control packets.
 
-The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps and an
-M8 and M9 mesh under a 50 um bump array with VDD and VSS alternating.
+The power grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7
+straps at 5.4 um (twice the stock density) and an M8 and M9 mesh of
+2.0 um straps at 10 um under a 50 um bump array with VDD and VSS
+alternating. Each bump's pad covers two straps of its own net on M8 and
+on M9, 2.5 and 7.5 um from its centre.
 Static drop is linear in current, so the required 3% at 1.25 times
 full-load power is a limit of 2.4% at the full-load workload.
 

@@ -59,8 +59,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 # M7 repeats every 5.4 um, twice the stock pitch, and M8 and M9 take their
 # widest straps, because the frame rows draw most of the SRAM current and lie
-# in the corner farthest from the bumps. In the floorplan's IR check they cut
-# the worst drop from 2.03% to 1.53%.
+# in the corner farthest from the bumps. In the IR check of the first two-row
+# floorplan they cut the worst drop from 2.03% to 1.53%.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.000
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch \
   -offset [mesh_start $first_y $core_bottom]
