@@ -468,3 +468,106 @@ The streams on clk_core go on.
 
 Both resets together act as both sections above. The order of their
 release is free.
+
+5.4 Reset tests
+---------------
+
+The runs of tb/otaru_tb.sv are named by their ``+test`` plusarg. Every
+reset after the start of a run is held for ``minimum_reset()``, which is
+16 clk_fab periods and 50 ps, and then released 0.2 period after the next
+edge of the clock that placed it. A pulse placed on clk_core is then
+23.7 ns long (24.9 clk_core and 16.6 clk_fab periods), and one placed on
+clk_fab 24.1 ns (16.9 clk_fab periods), as measured in a run of
+``+test=reset``. The start of every run holds both pins low for twice
+``minimum_reset()`` (46.4 ns, 32 clk_fab edges) and releases them in one
+instant.
+
+Each reset case is mapped below to the runs that test it, and a case that
+no run covers is marked open.
+
+==== ========================== ========== ==================================================
+Case Reset case                 Run        What the run does and checks
+==== ========================== ========== ==================================================
+C1   Core reset alone in        reset,     In reset the pin falls 3,000 cycles after the
+     mid-traffic                grant      start, while 40 host puts of 0 to 4 KiB are sent
+                                           at line rate and a register read waits at the
+                                           port. It falls again 0 and 37 clk_fab cycles after
+                                           the first read burst of a window load and 5 after
+                                           the first write burst of a write-back (victims
+                                           4200 to 4202), with 40 puts and the victim's pages
+                                           queued. The scoreboard voids the updates of pages
+                                           that had not left and checks all later traffic.
+                                           The slave takes zero write strobes only in bursts
+                                           issued before a core reset. In grant the pin falls
+                                           while head 0 waits for a grant.
+C2   AXI4 reset alone in        fabreset,  In fabreset the pin falls once in each of 25
+     mid-traffic                reset      window exchanges (C13, C14), with six puts at half
+                                           line rate queued before each victim. Every victim
+                                           must reach victim done, so each abandoned exchange
+                                           must restart, and the scoreboard checks all
+                                           traffic. In reset the pin falls 300 clk_fab cycles
+                                           into the window load of victim 4205, which must
+                                           then finish.
+C3   ``vic_tready`` in the      every run  At each core release (the start of every run, and
+     first cycle after                     the core resets of race, grant, heap and reset)
+     ``core_rst_n`` ends                   ``vic_tready`` must be low after rising edges 1
+                                           and 2 of clk_core and high after edge 4.
+C4   A transfer accepted in the open       No ``vic_`` beat is offered in that cycle, because
+     first cycle after                     the bench empties its victim queue at each core
+     ``core_rst_n`` ends                   reset. The first ``put_`` transfer is checked only
+                                           to come 2,048 cycles or more after the release.
+C5   An AXI4 transfer in the    open       The slave is ready from the first falling edge of
+     first cycle after                     clk_fab after the release, but no check looks at
+     ``fab_rst_n`` ends                    the AXI4 signals from the release to the cycle
+                                           after the end of the reset, whose edge section 5.2
+                                           does not give. ``axi_bready`` is checked only from
+                                           40 clk_fab cycles after both releases.
+C6   Core reset alone at the    race,      Every core reset after the start (23.7 ns).
+     minimum length             grant,
+                                heap,
+                                reset
+C7   AXI4 reset alone at the    fabreset,  Every AXI4 reset alone (24.1 ns), 25 in fabreset
+     minimum length             reset      and one in reset.
+C8   Both resets at the minimum reset      For victims 4203 and 4204 both pins fall and rise
+     length                                in one instant (23.7 ns), 11 clk_fab cycles after
+                                           the first read burst of a window load and 2 after
+                                           the first write burst of a write-back.
+C9   Both resets, released      open       No run releases the pins at different times,
+     apart or overlapping                  though section 5.3 leaves the order free, or
+                                           asserts one pin while the other is low.
+C10  Resets from a random start gatesim,   The sign-off command's gatesim runs every bench
+     state                      reset_x    run on the synthesized and the final netlist from
+                                           three random starts and from all ones, so the
+                                           start reset (both pins, 46.4 ns) clears a random
+                                           state. checks/reset_x.py simulates the RTL in four
+                                           states with both pins unknown, then low for 32
+                                           clk_fab and 32 clk_core cycles, and every
+                                           clock-gate latch unknown until its first edge. The
+                                           21 control outputs must be known in each of the
+                                           400 cycles after the reset ends.
+C11  Minimum length from a      open       The start reset is twice the minimum, and reset_x
+     random start                          holds the pins for 32 cycles of each clock.
+C12  Each cycle of a window     open       Every reset falls after the first burst of its
+     request crossing to                   exchange was accepted, when the request has
+     clk_fab (command FIFO)                crossed.
+C13  Each cycle of the read     fabreset;  The AXI4 reset falls 0 to 7 clk_fab cycles after
+     lines crossing to clk_core open for   the first read burst of a window load is accepted,
+     (data FIFO)                core and   one victim each, then at 9, 12, 16, 24, 40, 70,
+                                both       120, 200, 300, 420 and 520. The seed mod 4 is
+                                           added to each offset, 1 in the sign-off runs,
+                                           which pass no seed. The first eight cover the
+                                           burst address, the slave's latency of two cycles
+                                           and the first beats into the FIFO, and the rest of
+                                           the 512-line load is sampled. A core reset falls
+                                           only at 0 and 37 (victims 4200, 4201), and both
+                                           resets at 11 (4203).
+C14  Each cycle of the write    open       fabreset samples it at 0, 37, 74, 111, 148 and 185
+     responses crossing to                 clk_fab cycles after the first write burst (plus
+     clk_core (response FIFO)              the seed mod 4). A core reset falls only at 5
+                                           (victim 4202) and both resets at 2 (4204).
+C15  Release in each phase of   open       Each pin edge is placed 0.2 or 0.3 period after an
+     the other clock (reset                edge of one clock, and the periods keep a ratio of
+     carried across)                       3 to 2 with a phase that the seed fixes, so a
+                                           release meets the other clock at three phases at
+                                           most.
+==== ========================== ========== ==================================================
