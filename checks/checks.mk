@@ -32,3 +32,19 @@ route-gate-bad:
 	python3 checks/route_gate.py --slack tests/cases/route_gate/slack_late.rpt \
 	  --drc tests/cases/route_gate/drc_one.rpt --pending tests/cases/route_gate/pending_none; \
 	test $$? -eq 1
+
+# ================================================================
+# IR maps
+# ================================================================
+
+# Maps of each rail's static drop from the whole sign-off run's ir folder
+IR_RUN ?= $(BUILD)/signoff/$(TOP)
+.PHONY: ir-map ir-map-bad
+
+ir-map: $(FINAL_DIR)/$(TOP).def
+	python3 flow/ir_map.py $(IR_RUN)/ir --def $< --lef-dir $(PLATFORM_DIR)/lef --out doc
+
+# A map of CSVs cut short must fail
+ir-map-bad: $(FINAL_DIR)/$(TOP).def
+	python3 flow/ir_map.py $(IR_RUN)/ir --def $< --lef-dir $(PLATFORM_DIR)/lef --inject truncated; \
+	test $$? -eq 1

@@ -6,10 +6,12 @@
 import argparse
 import glob
 import hashlib
+import json
 import os
 import re
 import subprocess
 import sys
+import textwrap
 import time
 from concurrent.futures import ThreadPoolExecutor
 
@@ -39,6 +41,15 @@ VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 INJECTIONS = ("idle-toggle", "partial-toggle")
+
+# SRAM power at one access per core cycle (mW)
+SRAM_ACCESS_MW = {
+    "fakeram7_256x256": 6.0,
+    "fakeram_256x64":   2.0,
+    "fakeram7_2048x39": 4.0,
+    "fakeram_32x46":    0.5,
+    "fakeram7_64x28":   0.5,
+}
 
 CELL_PATTERN = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(", re.M)
 MASTER_PATTERN = re.compile(r"^([A-Za-z0-9]+)_ASAP7_75t_(R|L|SL)$")
@@ -246,7 +257,27 @@ def simulate(binary, work, test):
         raise CannotRun(f"{test} run wrote no activity file")
     return {"open": float(opened.group(2)), "close": float(closed.group(2)),
             "first": int(opened.group(1)), "cycles": int(closed.group(3)), "saif": saif,
-            "beats": {port: int(closed.group(index)) for port, index in (("put", 5), ("vic", 6), ("page", 7))}}
+            "beats": {port: int(closed.group(index)) for port, index in (("put", 5), ("vic", 6), ("page", 7))},
+            "loads": load_shares(text, log)}
+
+
+SHARE_LINE = re.compile(r"^power_top: window (\d+) cycles, (.+)$", re.M)
+SHARE_ITEM = re.compile(r"^([a-z_]+) ([\d.]+)(?: \([^()]*\))?$")
+
+
+def load_shares(text, log):
+    """Shares of window cycles by load from the wrapper's share line, or
+    None where the wrapper prints none"""
+    match = SHARE_LINE.search(text)
+    if not match:
+        return None
+    shares = {}
+    for item in match.group(2).split(","):
+        parsed = SHARE_ITEM.match(item.strip())
+        if not parsed:
+            raise CannotRun(f"unparsed share line in {log}: {match.group(0)}")
+        shares[parsed.group(1)] = float(parsed.group(2))
+    return {"cycles": int(match.group(1)), "shares": shares}
 
 
 # ================================================================
@@ -343,11 +374,54 @@ def write_saif(path, duration, nets, cells):
 
 
 # ================================================================
+# SRAM accesses
+# ================================================================
+
+CONSTANT = re.compile(r"^1'b([01])$")
+
+
+def pin_activity(nets, net, duration, instance, pin):
+    constant = CONSTANT.match(net)
+    if constant:
+        return (duration if constant.group(1) == "1" else 0), 0
+    if net not in nets:
+        raise CannotRun(f"no activity for {instance}/{pin} (net {net})")
+    return nets[net]
+
+
+def sram_accesses(cells, nets, duration):
+    """Accesses of every macro in the window. An access is a core cycle with
+    ce_in high, so the count is the enable's high time in core periods,
+    bounded by the rising edges on the macro's clock pin."""
+    period = CORE_PERIOD_NS * 1000
+    macros = {}
+    for name, (master, pins) in cells.items():
+        if not master.startswith("fakeram"):
+            continue
+        if master not in SRAM_ACCESS_MW:
+            raise CannotRun(f"no per-access power for macro {master} ({name})")
+        connected = dict(pins)
+        for pin in ("ce_in", "clk"):
+            if pin not in connected:
+                raise CannotRun(f"no {pin} connection on macro {name}")
+        enable_high, _ = pin_activity(nets, connected["ce_in"], duration, name, "ce_in")
+        _, clock_toggles = pin_activity(nets, connected["clk"], duration, name, "clk")
+        accesses = min(round(enable_high / period), (clock_toggles + 1) // 2)
+        rate = accesses * period / duration
+        macros[name] = {"master": master, "accesses": accesses, "rate": rate,
+                        "estimate": SRAM_ACCESS_MW[master] * rate / 1e3}
+    if not macros:
+        raise CannotRun("no SRAM macro in the netlist")
+    return macros
+
+
+# ================================================================
 # Power
 # ================================================================
 
 GROUP_LINE = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+([-\d.eE+]+)\s+([-\d.eE+]+)"
                         r"\s+([-\d.eE+]+)\s+([-\d.eE+]+)")
+COLUMNS = ("internal", "switching", "leakage", "total")
 
 
 def libraries(masters):
@@ -373,17 +447,166 @@ def report_power(work, netlist, spef, masters, test):
     for line in section.group(1).splitlines():
         match = GROUP_LINE.match(line.strip())
         if match:
-            groups[match.group(1)] = float(match.group(5))
+            groups[match.group(1)] = dict(zip(COLUMNS, map(float, match.group(2, 3, 4, 5))))
     if "Total" not in groups or "Macro" not in groups:
         raise CannotRun(f"power report without a total or macro line in {log}")
+    split = {column: groups["Total"][column] - groups["Macro"][column] for column in COLUMNS}
+    macros = macro_power(text, log, groups["Macro"]["total"])
     annotated = re.search(r"^saif\s+(\d+)\s*$", section.group(1), re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)\s*$", section.group(1), re.M)
     if not annotated or not unannotated:
         raise CannotRun(f"no activity annotation counts in {log}")
     share = int(annotated.group(1)) / max(1, int(annotated.group(1)) + int(unannotated.group(1)))
     unmatched = len(set(re.findall(r"^Warning \d+: .*\.spef line \d+, net (\S+) not found", text, re.M)))
-    return {"cells": groups["Total"] - groups["Macro"], "macros": groups["Macro"], "total": groups["Total"],
-            "annotated": share, "unmatched": unmatched}
+    return {"cells": split["total"], "split": split, "macros": groups["Macro"]["total"],
+            "macro_power": macros, "total": groups["Total"]["total"], "annotated": share, "unmatched": unmatched}
+
+
+def macro_power(text, log, group_total):
+    """Liberty power of each macro from the timer's instance report, which
+    must add up to its macro group"""
+    section = re.search(r"^MACROS begin$(.*?)^MACROS end$", text, re.M | re.S)
+    if not section:
+        raise CannotRun(f"no macro power report in {log}")
+    # The timer escapes the brackets of instance names, which JSON does not
+    # allow, and the names hold no other backslash
+    try:
+        entries = json.loads(section.group(1).replace("\\", ""))
+        macros = {entry["name"]: entry for entry in entries}
+        summed = sum(entry["total"] for entry in entries)
+    except (ValueError, KeyError, TypeError) as error:
+        raise CannotRun(f"unparsed macro power report in {log} ({error})")
+    if not macros or abs(summed - group_total) > 1e-6 + 1e-3 * abs(group_total):
+        raise CannotRun(f"macro power of {len(macros)} macros, {summed:.6e} W, is not the macro group's "
+                        f"{group_total:.6e} W in {log}")
+    return macros
+
+
+# ================================================================
+# Power table
+# ================================================================
+
+LABELS = {"idle": "idle", "partial": "partial", "workload": "full load"}
+
+
+def sram_by_master(macros, power):
+    masters = {}
+    for name, access in macros.items():
+        if name not in power["macro_power"]:
+            raise CannotRun(f"no Liberty power for macro {name}")
+        entry = masters.setdefault(access["master"], {"count": 0, "rate": 0.0, "estimate": 0.0, "liberty": 0.0})
+        entry["count"] += 1
+        entry["rate"] += access["rate"]
+        entry["estimate"] += access["estimate"]
+        entry["liberty"] += power["macro_power"][name]["total"]
+    for entry in masters.values():
+        entry["rate"] /= entry["count"]
+    return masters
+
+
+def table_rows(runs, power, accesses):
+    rows = {}
+    for test in RUNS:
+        split = power[test]["split"]
+        sram = sram_by_master(accesses[test], power[test])
+        rows[test] = {
+            "cycles": runs[test]["cycles"],
+            "internal": split["internal"] * 1e3,
+            "switching": split["switching"] * 1e3,
+            "leakage": split["leakage"] * 1e3,
+            "cells": split["total"] * 1e3,
+            "sram": sum(entry["estimate"] for entry in sram.values()) * 1e3,
+            "sram_liberty": sum(entry["liberty"] for entry in sram.values()) * 1e3,
+            "masters": sram,
+        }
+        rows[test]["total"] = rows[test]["cells"] + rows[test]["sram"]
+    full = rows["workload"]
+    for row in rows.values():
+        row["cell_share"] = row["cells"] / full["cells"]
+        row["share"] = row["total"] / full["total"]
+    return rows
+
+
+def rst_table(header, lines):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *lines)]
+    rule = " ".join("=" * width for width in widths)
+    def line(cells):
+        return " ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    return [rule, line(header), rule] + [line(cells) for cells in lines] + [rule]
+
+
+def wrap(paragraph):
+    # Keep each figure on one line with its unit
+    return textwrap.fill(paragraph.replace(" mW", "\xa0mW"), 76).replace("\xa0", " ")
+
+
+def write_table(work, rows, runs, netlist):
+    digest = hashlib.sha256(open(netlist, "rb").read()).hexdigest()[:12]
+    masters = sorted(SRAM_ACCESS_MW, key=lambda name: -SRAM_ACCESS_MW[name])
+
+    with open(os.path.join(work, "power_table.csv"), "w") as handle:
+        handle.write("workload,window_cycles,internal_mw,switching_mw,leakage_mw,cells_mw,"
+                     "sram_estimate_mw,sram_liberty_mw,total_mw,cell_share,total_share\n")
+        for test, row in rows.items():
+            handle.write(f"{test},{row['cycles']},{row['internal']:.3f},{row['switching']:.3f},"
+                         f"{row['leakage']:.3f},{row['cells']:.3f},{row['sram']:.3f},{row['sram_liberty']:.3f},"
+                         f"{row['total']:.3f},{row['cell_share']:.4f},{row['share']:.4f}\n")
+    with open(os.path.join(work, "power_sram.csv"), "w") as handle:
+        handle.write("workload,macro,count,access_rate,estimate_mw,liberty_mw\n")
+        for test, row in rows.items():
+            for master in masters:
+                entry = row["masters"].get(master)
+                if entry:
+                    handle.write(f"{test},{master},{entry['count']},{entry['rate']:.4f},"
+                                 f"{entry['estimate'] * 1e3:.3f},{entry['liberty'] * 1e3:.3f}\n")
+
+    header = ["Workload", "Window", "Internal", "Switching", "Leakage", "Cells", "SRAM", "Total",
+              "Cell share", "Share"]
+    lines = [[LABELS[test], row["cycles"], f"{row['internal']:.2f}", f"{row['switching']:.2f}",
+              f"{row['leakage']:.2f}", f"{row['cells']:.2f}", f"{row['sram']:.2f}", f"{row['total']:.2f}",
+              f"{row['cell_share']:.1%}", f"{row['share']:.1%}"] for test, row in rows.items()]
+    text = [wrap("The power of the routed block in each workload window is listed below in mW, with the "
+            "window in core cycles. Standard-cell power is split as the timer reports it, from the "
+            "window's simulated activity and the SPEF. The SRAM column is an estimate, explained below "
+            "the second table, and is part of the total. The cell share is the standard-cell power "
+            "against that of full load, which the idle and partial limits use, and the share is the "
+            "total against full load."), ""]
+    text += rst_table(header, lines)
+
+    full = rows["workload"]["masters"]
+    header = ["Macro", "Count", "Idle rate", "Partial rate", "Full rate", "Estimate", "Liberty"]
+    lines = [[master, full[master]["count"]]
+             + [f"{rows[test]['masters'][master]['rate']:.3f}" for test in RUNS]
+             + [f"{full[master]['estimate'] * 1e3:.2f}", f"{full[master]['liberty'] * 1e3:.2f}"]
+             for master in masters if master in full]
+    text += ["", wrap("The SRAM power by macro is listed below, with the mean accesses a core cycle of each "
+             "macro in every window and the full-load power in mW, by estimate and by the macros' "
+             "Liberty views."), ""]
+    text += rst_table(header, lines)
+
+    rates = ", ".join(f"{master.split('_')[-1]} {SRAM_ACCESS_MW[master]:g} mW" for master in masters)
+    text += ["", wrap("The SRAM power is an estimate. The macros have typical-only Liberty views, which give "
+             "every size the same clock-pin energy and leakage, so the table uses the SRAM power at "
+             f"one access per core cycle ({rates}) scaled by each macro's access rate in the "
+             "window. An access is a core cycle with ce_in high, counted from the simulated enable and "
+             "bounded by the edges at the macro's clock pin. The estimate holds no SRAM leakage. The "
+             "Liberty figures come from the timer on the same activity and are shown for comparison "
+             "only.")]
+    loads = runs["workload"]["loads"]
+    beats = ", ".join(f"{port} {count / runs['workload']['cycles']:.2f}"
+                      for port, count in runs["workload"]["beats"].items())
+    if loads:
+        shares = ", ".join(f"{name} {value:.2f}" for name, value in loads["shares"].items())
+        text += ["", wrap(f"The full-load window of {loads['cycles']} cycles held these shares of "
+                                   f"its cycles by load: {shares}. It carried {beats} beats a cycle (put, "
+                                   "vic and page).")]
+    else:
+        text += ["", wrap(f"The testbench printed no shares by load for the full-load window, "
+                                   f"which carried {beats} beats a cycle (put, vic and page).")]
+    text += ["", wrap(f"The figures were made by checks/power.py in {work} on the routed "
+                               f"netlist (SHA-256 {digest}...) and its SPEF.")]
+    with open(os.path.join(work, "power_table.rst"), "w") as handle:
+        handle.write("\n".join(text) + "\n")
 
 
 # ================================================================
@@ -412,6 +635,7 @@ def main():
 
         netlist_text, masters = netlist_masters(args.netlist)
         cells = connections(netlist_text)
+        accesses = {}
         for test, info in runs.items():
             duration, nets = read_window(info)
             if args.inject == f"{test}-toggle":
@@ -424,6 +648,7 @@ def main():
                     raise CannotRun(f"no flop output found in the {test} activity to inject")
                 print(f"injected: {forced} flop outputs toggle every cycle in the {test} activity")
             pins, missing = write_saif(os.path.join(args.work, f"{test}.saif"), duration, nets, cells)
+            accesses[test] = sram_accesses(cells, nets, duration)
             beats = ", ".join(f"{port} {count / info['cycles']:.2f}" for port, count in info["beats"].items())
             print(f"activity {test}: cycles {info['first']} to {info['first'] + info['cycles']} "
                   f"({info['cycles']} cycles), beats a cycle {beats}, {len(nets)} nets, {pins} cell pins"
@@ -434,18 +659,32 @@ def main():
                        for test in RUNS}
             power = {test: future.result() for test, future in futures.items()}
         unmatched = power["workload"]["unmatched"]
+
+        full = power["workload"]["cells"]
+        if full <= 0:
+            raise CannotRun(f"full-load cell power {full} W is not positive")
+        rows = table_rows(runs, power, accesses)
+        write_table(args.work, rows, runs, args.netlist)
     except CannotRun as error:
         cannot_run(str(error))
-
-    full = power["workload"]["cells"]
-    if full <= 0:
-        cannot_run(f"full-load cell power {full} W is not positive")
     print(f"{'Run':<10}{'Window (cycles)':>18}{'Cells (mW)':>12}{'Macros (mW)':>13}{'Share':>8}{'Annotated':>11}")
     for test in RUNS:
         entry = power[test]
         annotated = f"{entry['annotated']:.1%}"
         print(f"{test:<10}{runs[test]['cycles']:>18}{entry['cells'] * 1e3:>12.3f}{entry['macros'] * 1e3:>13.3f}"
               f"{entry['cells'] / full:>8.1%}{annotated:>11}")
+    print(f"{'Workload':<10}{'Internal':>10}{'Switching':>11}{'Leakage':>9}{'Cells':>9}{'SRAM est.':>11}"
+          f"{'Total':>9}{'Share':>8}{'SRAM Lib.':>11}  (mW)")
+    for test, row in rows.items():
+        print(f"{test:<10}{row['internal']:>10.3f}{row['switching']:>11.3f}{row['leakage']:>9.3f}{row['cells']:>9.3f}"
+              f"{row['sram']:>11.3f}{row['total']:>9.3f}{row['share']:>8.1%}{row['sram_liberty']:>11.3f}")
+    loads = runs["workload"]["loads"]
+    if loads:
+        print(f"loads: window {loads['cycles']} cycles, "
+              + ", ".join(f"{name} {value:.2f}" for name, value in loads["shares"].items()))
+    else:
+        print("loads: no share line in the workload run")
+    print(f"table: {os.path.join(args.work, 'power_table.csv')}, power_sram.csv and power_table.rst")
     if unmatched:
         print(f"parasitics: {unmatched} nets of the SPEF not found in the netlist")
     print(f"time: {time.time() - started:.0f} s")

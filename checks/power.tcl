@@ -27,3 +27,8 @@ puts "POWER begin"
 report_activity_annotation
 report_power -digits 6
 puts "POWER end"
+
+# Every macro by its Liberty view
+puts "MACROS begin"
+report_power -instances [get_cells -filter "ref_name =~ fakeram*" *] -digits 6 -format json
+puts "MACROS end"
