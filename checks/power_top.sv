@@ -8,6 +8,7 @@ module power_top;
 
   import otaru_tb_pkg::core_cycle;
   import otaru_tb_pkg::fail_count;
+  import otaru_tb_pkg::fail;
 
   otaru_tb bench ();
 
@@ -33,13 +34,29 @@ module power_top;
   end
 
   // ----------------------------------------------------------------
+  // Rebuild state
+  // ----------------------------------------------------------------
+
+  // The wrapper runs on the routed netlist unless POWER_TOP_RTL is defined.
+  // Synthesis keeps the register's name on its two flops, with a suffix for
+  // the cell kind, and the flops hold the state inverted. Idle is state 0.
+  logic rebuild_active;
+
+`ifdef POWER_TOP_RTL
+  assign rebuild_active = bench.dut.u_gc_scheduler.rebuild_state_q != 2'd0;
+`else
+  assign rebuild_active = !(bench.dut.\u_gc_scheduler.rebuild_state_q[0]$_SDFFE_PP0P_ .QN
+                            && bench.dut.\u_gc_scheduler.rebuild_state_q[1]$_SDFFE_PP0P_ .QN);
+`endif
+
+  // ----------------------------------------------------------------
   // Window start per run
   // ----------------------------------------------------------------
 
   // Idle opens once the configuration readback has left and the block has
   // been quiet for the settle time. Partial opens after the settle time in
-  // put beats at the quarter rate, and the workload at the bench's own
-  // throughput window, where puts and relocation overlap.
+  // put beats at the quarter rate, and the workload at the bench's full-load
+  // window, where puts, relocation and the second heap rebuild overlap.
   function automatic bit ready_to_open();
     case (test_name)
       "idle":
@@ -54,18 +71,67 @@ module power_top;
     endcase
   endfunction
 
-  // Workload and partial end early when their traffic runs out
-  function automatic bit traffic_ended();
+  // Partial ends early when its traffic runs out. The workload window ends
+  // where the bench ends its own, so +window does not apply to it.
+  function automatic bit window_full();
     case (test_name)
-      "partial":  return bench.put_queue.size() == 0;
-      "workload": return bench.put_queue.size() == 0 || bench.vic_queue.size() == 0;
-      default:    return 0;
+      "partial":  return int'(core_cycle) - open_cycle >= window_cycles || bench.put_queue.size() == 0;
+      "workload": return 0;
+      default:    return int'(core_cycle) - open_cycle >= window_cycles;
     endcase
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Loads in the window
+  // ----------------------------------------------------------------
+
+  // Each window cycle is sampled once, after its rising edge, by whichever
+  // block below reaches it first
+  int rebuild_cycles;
+  int sampled_cycle;
+
+  function automatic void sample_loads();
+    if (int'(core_cycle) > sampled_cycle) begin
+      sampled_cycle = int'(core_cycle);
+      rebuild_cycles += rebuild_active;
+    end
+  endfunction
+
+  // Puts and relocation count cycles with a put_ or vic_ transfer, which
+  // move one beat each
+  function automatic void report_loads(int cycles);
+    real puts;
+    real relocation;
+    real rebuild;
+    puts = real'(bench.put_transfers - put_beats) / cycles;
+    relocation = real'(bench.vic_transfers - vic_beats) / cycles;
+    rebuild = real'(rebuild_cycles) / cycles;
+    $display("power_top: window %0d cycles, puts %0.2f, relocation %0.2f (vic_ transfers), rebuild %0.2f",
+             cycles, puts, relocation, rebuild);
+
+    // A window without all three loads counts as a failed check, which the
+    // close line carries to the power check
+    if (rebuild_cycles < cycles || bench.put_transfers == put_beats || bench.vic_transfers == vic_beats)
+      fail($sformatf("full-load window without all three loads: puts %0.2f, relocation %0.2f, rebuild %0.2f",
+                     puts, relocation, rebuild));
   endfunction
 
   // ----------------------------------------------------------------
   // Window
   // ----------------------------------------------------------------
+
+  function automatic void close_window();
+    int cycles;
+    cycles = int'(core_cycle) - open_cycle;
+    if (test_name == "workload") begin
+      sample_loads();
+      report_loads(cycles);
+    end
+    $display("WINDOW close cycle %0d time %0.3f cycles %0d failures %0d put %0d vic %0d page %0d",
+             core_cycle, $realtime, cycles, fail_count, bench.put_transfers - put_beats,
+             bench.vic_transfers - vic_beats, bench.page_transfers - page_beats);
+    $finish;
+  endfunction
 
   // Sampled half a period after the rising edge, so both window edges lie
   // away from every clock edge of clk_core
@@ -73,20 +139,25 @@ module power_top;
     if (open_cycle < 0 && ready_to_open()) begin
       open_cycle = int'(core_cycle);
       open_time = $realtime;
+      sampled_cycle = open_cycle;
       put_beats = bench.put_transfers;
       vic_beats = bench.vic_transfers;
       page_beats = bench.page_transfers;
       $display("WINDOW open cycle %0d time %0.3f", open_cycle, open_time);
       $dumpfile(saif_file);
       $dumpvars(0, bench.dut);
-    end else if (open_cycle >= 0 && (int'(core_cycle) - open_cycle >= window_cycles || traffic_ended())) begin
-      $display("WINDOW close cycle %0d time %0.3f cycles %0d failures %0d put %0d vic %0d page %0d",
-               core_cycle, $realtime, int'(core_cycle) - open_cycle, fail_count,
-               bench.put_transfers - put_beats, bench.vic_transfers - vic_beats,
-               bench.page_transfers - page_beats);
-      $finish;
+    end else if (open_cycle >= 0) begin
+      sample_loads();
+      if (window_full())
+        close_window();
     end
   end
+
+  // The bench sets window_end at a falling edge, and the window closes at
+  // that same edge
+  always @(bench.window_end)
+    if (test_name == "workload" && open_cycle >= 0 && bench.window_end > 0)
+      close_window();
 
   final
     if (open_cycle < 0)

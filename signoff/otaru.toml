@@ -97,3 +97,14 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["u_core_reset.rst_q", "u_fab_reset.rst_q"]
 reason = "each domain's reset, carried into the other domain through a two-stage synchronizer"
+
+# ================================================================
+# Power
+# ================================================================
+
+# Power and IR come from the full-load window of the workload run, which
+# holds puts at line rate, relocation and a heap rebuild
+[power]
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"

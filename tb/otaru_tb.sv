@@ -702,36 +702,66 @@ module otaru_tb;
     end
   endfunction
 
+  // A rebuild reads 8,192 segment entries, at most one a cycle, so it outlasts
+  // a window of 8,000 cycles that opens as it starts. It starts a few cycles
+  // after the transfer of its register write, and the window opens eight
+  // cycles after that transfer.
+  localparam int FULL_LOAD_CYCLES = 8000;
+  localparam int SHORTEST_WINDOW  = 5000;
+  localparam int REBUILD_LATENCY  = 8;
+
   task automatic test_workload();
     word_t keys [$];
     int victim;
     int seal_time;
     int figure;
-    packet item;
+    packet rebuild;
+    real from_time;
+    real to_time;
 
     start_run();
     configure(8);
     victim = 4000;
     seal_time = TIMESTAMP - 90;
-    build_victim(victim, 90, 512, 4096, 90);
+    build_victim(victim, 110, 512, 4096, 90);
     send(load_packet(victim, victim_units[victim], seal_time));
     expect_victim(victim, victim_units[victim], seal_time);
     send(write_packet(REG_CONTROL, 3));
     for (int index = 0; index < 160; index++)
       keys.push_back(new_key());
 
-    // Host at line rate, with a stretch of equal puts to the heads in turn
+    // Host at line rate, with a stretch of equal puts to the heads in turn,
+    // and more once the victim is chosen so that puts outlast the window
     random_puts(80, 512, 4096, keys, 0);
     for (int index = 0; index < 120; index++)
       send(put(keys[$urandom_range(keys.size() - 1)], index % 4, 1800));
     random_puts(120, 512, 4096, keys, 0);
-
     wait_victim(1);
+    random_puts(50, 512, 4096, keys, 0);
     send_victim(victim);
-    window_start = core_cycle + 2000;
-    while (put_queue.size() != 0 && vic_queue.size() != 0)
+
+    // Second rebuild, requested on the put stream once relocation runs
+    wait_cycles(2000);
+    rebuild = write_packet(REG_CONTROL, 3);
+    send_urgent(rebuild);
+    while (rebuild.accept_cycle < 0)
       @(posedge clk_core);
+
+    // Full-load window, opened and closed at falling edges of clk_core as
+    // the power wrapper samples them
+    window_start = rebuild.accept_cycle + REBUILD_LATENCY;
+    while (core_cycle < window_start)
+      @(negedge clk_core);
+    from_time = $realtime;
+    while (core_cycle - window_start < FULL_LOAD_CYCLES && put_queue.size() != 0 && vic_queue.size() != 0)
+      @(negedge clk_core);
+    to_time = $realtime;
     window_end = core_cycle;
+    $display("FIGURE power_from_ns %0d", int'($ceil(from_time)));
+    $display("FIGURE power_to_ns %0d", int'($floor(to_time)));
+    if (window_end - window_start < SHORTEST_WINDOW)
+      fail($sformatf("full-load window of %0d cycles, puts or victim pages ran out", window_end - window_start));
+
     wait_sent();
     wait_done(1);
     drain();
