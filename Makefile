@@ -72,6 +72,7 @@ include tools/equiv.mk
 VIEWS_IN := $(ECO_DIR)/eco.odb
 include flow/views.mk
 include checks/checks.mk
+include checks/views_checks.mk
 -include protocol/protocol.mk
 -include tb/bench.mk
 include tb/unit/unit.mk

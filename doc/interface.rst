@@ -39,7 +39,9 @@ scan_out       out   32    scan chain outputs
 --------------------
 
 All other ports sit on the north edge, west to east, in the order of the
-table. Every stream follows AXI4-Stream rules: a transfer completes in a
+table. Within a stream the signals follow the order of the table, and a bus
+runs from bit 0 in the west. The AXI4 channels follow in the order AW, W, B,
+AR, R, and the signals of each channel in alphabetical order. Every stream follows AXI4-Stream rules: a transfer completes in a
 cycle in which ``tvalid`` and ``tready`` are both high, and a master never
 withdraws ``tvalid`` or changes its payload before the transfer.
 
