@@ -376,8 +376,10 @@ module axi_master
         fab_drain <= 1'b0;
       end
 
-      // A core reset lets issued bursts finish and drops their results
-      if (core_rst_fab && fab_busy)
+      // A core reset lets issued bursts finish and drops their results. An
+      // exchange that ends under the reset leaves no drain behind, since the
+      // next exchange would otherwise issue nothing.
+      if (core_rst_fab && fab_busy && !exchange_over)
         fab_drain <= 1'b1;
 
       if (can_issue)
