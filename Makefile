@@ -193,7 +193,7 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/grt.odb
 eco: $(ECO_DIR)/eco.odb
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
-	$(call hash_inputs,$(ROUTE_DIR)/route.odb $(FUNC_SDC) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/eco.tcl $(ECO_REPAIR),$(LAYOUT_SETTINGS) $(FAST_CELL_LIBS))
+	$(call hash_inputs,$(ROUTE_DIR)/route.odb $(FUNC_SDC) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_mend.txt $(ECO_REPAIR),$(LAYOUT_SETTINGS) $(FAST_CELL_LIBS))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
 	STAGE_DIR=$(@D) STAGE_IN=$(ROUTE_DIR)/route.odb FAST_CELL_LIBS="$(FAST_CELL_LIBS)" \

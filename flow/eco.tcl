@@ -27,6 +27,40 @@ report_checks -path_delay min -group_path_count 20 -format end > $stage_dir/eco_
 report_check_types -max_slew -max_capacitance -violators > $stage_dir/eco_electrical_before.rpt
 
 # ================================================================
+# Mending
+# ================================================================
+
+# The router's M1 patches beside a pin can widen the cell's own M1 over its
+# V0, which the kit's deck rejects. Each cell of the list is mirrored in its
+# row and its nets lose their wires, so that the repair's routing takes them
+# again with other pin access.
+set block [ord::get_db_block]
+set mend [open $env(FLOW_DIR)/eco_mend.txt]
+set mirrored 0
+while {[gets $mend line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  set name [lindex $line 0]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name to mend"
+  }
+  $inst setPlacementStatus PLACED
+  $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+  $inst setPlacementStatus FIRM
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  incr mirrored
+}
+close $mend
+puts "eco: $mirrored cells mirrored and their nets unrouted"
+
+# ================================================================
 # Repair
 # ================================================================
 
