@@ -78,7 +78,9 @@
       "+test=limit",
       "+test=error",
       "+test=grant",
-      "+test=heap"
+      "+test=heap",
+      "+test=crossing",
+      "+test=crossing_stall"
     ]
   },
   "spec": "doc/spec.rst",

@@ -50,6 +50,39 @@ module power_top;
 `endif
 
   // ----------------------------------------------------------------
+  // Heap activity
+  // ----------------------------------------------------------------
+
+  // The heap's pipeline_busy is the OR of its stage flops: the level valids,
+  // the late stores of levels 0 to 5, the level-5 and level-6 waits and the
+  // macro writes. The netlist build ORs the same flops, which hold QN.
+  logic heap_busy;
+
+`ifdef POWER_TOP_RTL
+  assign heap_busy = bench.dut.u_victim_heap.pipeline_busy;
+`else
+  assign heap_busy = !(bench.dut.\u_victim_heap.g_level[0].valid_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.g_level[1].valid_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.g_level[2].valid_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.g_level[3].valid_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.g_level[4].valid_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.g_level[5].valid_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.g_level[0].u_level.g_late_store.store_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.g_level[1].u_level.g_late_store.store_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.g_level[2].u_level.g_late_store.store_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.g_level[3].u_level.g_late_store.store_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.g_level[4].u_level.g_late_store.store_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.g_level[5].u_level.g_late_store.store_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.level5_wait_q[0]$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.level5_wait_q[1]$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.level6_wait_q[0]$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.level6_wait_q[1]$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.level6_valid_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.write6_q$_SDFF_PP0_ .QN
+                       && bench.dut.\u_victim_heap.write7_q$_SDFF_PP0_ .QN);
+`endif
+
+  // ----------------------------------------------------------------
   // Window start per run
   // ----------------------------------------------------------------
 
@@ -88,12 +121,14 @@ module power_top;
   // Each window cycle is sampled once, after its rising edge, by whichever
   // block below reaches it first
   int rebuild_cycles;
+  int heap_cycles;
   int sampled_cycle;
 
   function automatic void sample_loads();
     if (int'(core_cycle) > sampled_cycle) begin
       sampled_cycle = int'(core_cycle);
       rebuild_cycles += rebuild_active;
+      heap_cycles += heap_busy;
     end
   endfunction
 
@@ -103,17 +138,23 @@ module power_top;
     real puts;
     real relocation;
     real rebuild;
+    real heap;
     puts = real'(bench.put_transfers - put_beats) / cycles;
     relocation = real'(bench.vic_transfers - vic_beats) / cycles;
     rebuild = real'(rebuild_cycles) / cycles;
-    $display("power_top: window %0d cycles, puts %0.2f, relocation %0.2f (vic_ transfers), rebuild %0.2f",
-             cycles, puts, relocation, rebuild);
+    heap = real'(heap_cycles) / cycles;
+    $display("power_top: window %0d cycles, puts %0.2f, relocation %0.2f (vic_ transfers), rebuild %0.2f, heap %0.2f (levels busy)",
+             cycles, puts, relocation, rebuild, heap);
 
-    // A window without all three loads counts as a failed check, which the
-    // close line carries to the power check
+    // A window without every load counts as a failed check, which the close
+    // line carries to the power check. A rebuild that finds no sealed segment
+    // pushes nothing, so the heap must also be busy for half the window.
     if (rebuild_cycles < cycles || bench.put_transfers == put_beats || bench.vic_transfers == vic_beats)
       fail($sformatf("full-load window without all three loads: puts %0.2f, relocation %0.2f, rebuild %0.2f",
                      puts, relocation, rebuild));
+    if (2 * heap_cycles < cycles)
+      fail($sformatf("full-load window with the heap busy in %0d of %0d cycles (%0.2f), under half",
+                     heap_cycles, cycles, heap));
   endfunction
 
   // ----------------------------------------------------------------

@@ -480,9 +480,10 @@ reset after the start of a run is held for ``minimum_reset()``, which is
 edge of the clock that placed it. A pulse placed on clk_core is then
 23.7 ns long (24.9 clk_core and 16.6 clk_fab periods), and one placed on
 clk_fab 24.1 ns (16.9 clk_fab periods), as measured in a run of
-``+test=reset``. The start of every run holds both pins low for twice
-``minimum_reset()`` (46.4 ns, 32 clk_fab edges) and releases them in one
-instant.
+``+test=reset``. The start of the reset, fabreset, crossing and
+crossing_stall runs holds both pins low for ``minimum_reset()``, and the
+start of every other run for twice that (46.4 ns, 32 clk_fab edges). Both
+pins are released in one instant.
 
 Each reset case is mapped below to the runs that test it, and a case that
 no run covers is marked open.
@@ -500,43 +501,68 @@ C1   Core reset alone in        reset,     In reset the pin falls 3,000 cycles a
                                            queued. The scoreboard voids the updates of pages
                                            that had not left and checks all later traffic.
                                            The slave takes zero write strobes only in bursts
-                                           issued before a core reset. In grant the pin falls
-                                           while head 0 waits for a grant.
-C2   AXI4 reset alone in        fabreset,  In fabreset the pin falls once in each of 25
-     mid-traffic                reset      window exchanges (C13, C14), with six puts at half
-                                           line rate queued before each victim. Every victim
-                                           must reach victim done, so each abandoned exchange
-                                           must restart, and the scoreboard checks all
-                                           traffic. In reset the pin falls 300 clk_fab cycles
-                                           into the window load of victim 4205, which must
-                                           then finish.
+                                           whose address came before a core reset or within
+                                           four clk_fab edges after its fall, the time the
+                                           reset takes to reach the AXI4 side. In grant the
+                                           pin falls while head 0 waits for a grant.
+C2   AXI4 reset alone in        fabreset,  In fabreset the pin falls once in each of 62
+     mid-traffic                reset      window exchanges (C12, C13, C14), with six puts at
+                                           half line rate queued before each victim. Every
+                                           victim must reach victim done, so each abandoned
+                                           exchange must restart, and the scoreboard checks
+                                           all traffic. In reset the pin falls 300 clk_fab
+                                           cycles into the window load of victim 4205, which
+                                           must then finish.
 C3   ``vic_tready`` in the      every run  At each core release (the start of every run, and
-     first cycle after                     the core resets of race, grant, heap and reset)
-     ``core_rst_n`` ends                   ``vic_tready`` must be low after rising edges 1
-                                           and 2 of clk_core and high after edge 4.
+     first cycle after                     the core resets of race, grant, heap, reset and
+     ``core_rst_n`` ends                   crossing) ``vic_tready`` must be low after rising
+                                           edges 1 and 2 of clk_core and high after edge 4.
 C4   A transfer accepted in the open       No ``vic_`` beat is offered in that cycle, because
      first cycle after                     the bench empties its victim queue at each core
      ``core_rst_n`` ends                   reset. The first ``put_`` transfer is checked only
                                            to come 2,048 cycles or more after the release.
-C5   An AXI4 transfer in the    open       The slave is ready from the first falling edge of
-     first cycle after                     clk_fab after the release, but no check looks at
-     ``fab_rst_n`` ends                    the AXI4 signals from the release to the cycle
-                                           after the end of the reset, whose edge section 5.2
-                                           does not give. ``axi_bready`` is checked only from
-                                           40 clk_fab cycles after both releases.
-C6   Core reset alone at the    race,      Every core reset after the start (23.7 ns).
-     minimum length             grant,
+                                           The case is left open, because a core reset
+                                           empties the heap and ends the victim, so no legal
+                                           ``vic_`` beat exists at the release, and
+                                           ``put_tready`` stays low for the table clear.
+C5   An AXI4 transfer in the    every run  The AXI4 reset ends on the fourth rising edge of
+     first cycle after                     clk_fab after ``fab_rst_n`` rises, as the core
+     ``fab_rst_n`` ends                    reset does (two synchronizer stages of
+                                           rtl/reset_sync.sv, the registered copy and the
+                                           first register stage), so no transfer may complete
+                                           on edges 1 to 3. At every release the slave checks
+                                           that ``axi_awvalid``, ``axi_wvalid``,
+                                           ``axi_arvalid``, ``axi_bready`` and ``axi_rready``
+                                           are low from the release to edge 2, and that
+                                           ``axi_bready`` is high after edge 4. The slave
+                                           holds its own readies high from the release to the
+                                           block's first burst, which must be taken on the
+                                           edge after its valid rises. That burst came on
+                                           edge 9 at the earliest (fabreset).
+C6   Core reset alone at the    race,      Every core reset after the start (23.7 ns), 32 of
+     minimum length             grant,     them in crossing.
                                 heap,
-                                reset
-C7   AXI4 reset alone at the    fabreset,  Every AXI4 reset alone (24.1 ns), 25 in fabreset
-     minimum length             reset      and one in reset.
-C8   Both resets at the minimum reset      For victims 4203 and 4204 both pins fall and rise
-     length                                in one instant (23.7 ns), 11 clk_fab cycles after
+                                reset,
+                                crossing
+C7   AXI4 reset alone at the    fabreset,  Every AXI4 reset alone (24.1 ns when placed on
+     minimum length             reset      clk_fab), 62 in fabreset and one in reset.
+C8   Both resets at the minimum reset,     For victims 4203 and 4204 both pins fall and rise
+     length                     crossing   in one instant (23.7 ns), 11 clk_fab cycles after
                                            the first read burst of a window load and 2 after
-                                           the first write burst of a write-back.
-C9   Both resets, released      open       No run releases the pins at different times,
-     apart or overlapping                  though section 5.3 leaves the order free, or
-                                           asserts one pin while the other is low.
+                                           the first write burst of a write-back. In crossing
+                                           they do so 0, 9 and 18 clk_fab cycles after the
+                                           first write burst.
+C9   Both resets, released      crossing   Both pins fall in one instant in each clk_fab
+     apart or overlapping                  cycle of the write-response sweep (C14) and rise
+                                           apart in turn: the core pin 1.35 to 4.69 clk_fab
+                                           periods after the AXI4 pin, or 1.31 to 4.98 before
+                                           it. Two victims have one pin fall while the other
+                                           is low, 20 clk_fab cycles after the first read
+                                           burst of a window load. The AXI4 pin falls first
+                                           and the core pin 3.65 periods later, and rises
+                                           3.69 periods before it, and then the core pin
+                                           leads by 3.35 and 3.31. Every pin is low for
+                                           minimum_reset() at least (23.7 to 30.8 ns).
 C10  Resets from a random start gatesim,   The sign-off command's gatesim runs every bench
      state                      reset_x    run on the synthesized and the final netlist from
                                            three random starts and from all ones, so the
@@ -547,11 +573,20 @@ C10  Resets from a random start gatesim,   The sign-off command's gatesim runs e
                                            clock-gate latch unknown until its first edge. The
                                            21 control outputs must be known in each of the
                                            400 cycles after the reset ends.
-C11  Minimum length from a      open       The start reset is twice the minimum, and reset_x
-     random start                          holds the pins for 32 cycles of each clock.
-C12  Each cycle of a window     open       Every reset falls after the first burst of its
-     request crossing to                   exchange was accepted, when the request has
-     clk_fab (command FIFO)                crossed.
+C11  Minimum length from a      reset,     These three runs start with both pins low for
+     random start               fabreset,  minimum_reset() and release them in one instant,
+                                crossing   0.2 clk_core period after the next clk_core edge
+                                           (23.5 ns, 16 clk_fab and 25 clk_core edges, as
+                                           measured in these runs). The sign-off command's
+                                           gatesim runs them from random starts.
+C12  Each cycle of a window     fabreset,  A victim's first ``vic_`` beat is taken on a
+     request crossing to        crossing   clk_core edge, the window request follows 4 cycles
+     clk_fab (command FIFO)                later and the first read burst is accepted in the
+                                           tenth. In fabreset the AXI4 pin falls 0.3
+                                           clk_core period after each of edges 0 to 11
+                                           counted from the first beat (12 victims), and in
+                                           crossing the core pin falls at the same 12 points,
+                                           one victim each.
 C13  Each cycle of the read     fabreset;  The AXI4 reset falls 0 to 7 clk_fab cycles after
      lines crossing to clk_core open for   the first read burst of a window load is accepted,
      (data FIFO)                core and   one victim each, then at 9, 12, 16, 24, 40, 70,
@@ -563,13 +598,31 @@ C13  Each cycle of the read     fabreset;  The AXI4 reset falls 0 to 7 clk_fab c
                                            the 512-line load is sampled. A core reset falls
                                            only at 0 and 37 (victims 4200, 4201), and both
                                            resets at 11 (4203).
-C14  Each cycle of the write    open       fabreset samples it at 0, 37, 74, 111, 148 and 185
-     responses crossing to                 clk_fab cycles after the first write burst (plus
-     clk_core (response FIFO)              the seed mod 4). A core reset falls only at 5
-                                           (victim 4202) and both resets at 2 (4204).
+C14  Each cycle of the write    fabreset,  The first write burst of a write-back is accepted
+     responses crossing to      crossing,  on a clk_fab edge, its response 19 cycles later,
+     clk_core (response FIFO)   crossing_  and the response is taken on clk_core in the
+                                stall      twentieth. fabreset drops the AXI4 pin 0.3 period
+                                           after each clk_fab edge 0 to 24 counted from the
+                                           burst (25 victims), besides the samples at 0, 37,
+                                           74, 111, 148 and 185 plus the seed mod 4. crossing
+                                           drops the core pin, and then both pins in one
+                                           instant, 0.3 period after the first clk_core edge
+                                           that follows each of those clk_fab edges, one
+                                           victim each. crossing_stall repeats the core pin
+                                           alone at 14 to 18 with a further victim after
+                                           each reset, whose window load must start within
+                                           5,000 cycles. These offsets found a drained
+                                           write-back ending while the core reset was still
+                                           seen on clk_fab, which left the AXI4 side in its
+                                           drain state so that the next window load issued
+                                           no burst. The RTL clears the drain in that case
+                                           now, and both runs fail on the RTL before it.
 C15  Release in each phase of   open       Each pin edge is placed 0.2 or 0.3 period after an
      the other clock (reset                edge of one clock, and the periods keep a ratio of
      carried across)                       3 to 2 with a phase that the seed fixes, so a
                                            release meets the other clock at three phases at
-                                           most.
+                                           most. It is left open, because more phases need
+                                           runs with other seeds or edges placed at other
+                                           fractions of the period, and the sign-off runs
+                                           pass no seed.
 ==== ========================== ========== ==================================================

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 
 BENCH_DIR   := build/bench_run
-BENCH_TESTS := workload idle partial race limit grant error heap reset fabreset
+BENCH_TESTS := workload idle partial race limit grant error heap reset fabreset crossing crossing_stall
 RTL_FILES   := rtl/otaru_pkg.sv $(filter-out rtl/otaru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS  := $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv))
 BENCH_FILES  = $(shell grep -v '^//' tb/bench.f 2>/dev/null)

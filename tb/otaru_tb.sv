@@ -415,34 +415,55 @@ module otaru_tb;
     page_stall = 0;
   endfunction
 
+  real         core_fell_at;
+  real         core_rose_at;
+  real         fab_fell_at;
+  real         fab_rose_at;
+
+  function automatic void core_pin_low();
+    core_rst_n = 0;
+    core_fell_at = $realtime;
+    core_reset_fall();
+    foreach (reset_queue[index])
+      put_queue.push_back(reset_queue[index]);
+    reset_queue.delete();
+  endfunction
+
+  function automatic void core_pin_high();
+    core_rst_n = 1;
+    core_rose_at = $realtime;
+    release_cycle = core_cycle;
+    fork
+      check_first_cycle();
+    join_none
+  endfunction
+
+  function automatic void fab_pin_low();
+    fab_rst_n = 0;
+    fab_fell_at = $realtime;
+    fab_resets++;
+  endfunction
+
+  function automatic void fab_pin_high();
+    fab_rst_n = 1;
+    fab_rose_at = $realtime;
+  endfunction
+
   // Reset edges are placed away from both clocks' edges
   task automatic reset_pulse(bit core, bit fab, real length);
     @(posedge clk_core);
     #(core_period * 0.3);
-    if (core) begin
-      core_rst_n = 0;
-      core_reset_fall();
-      foreach (reset_queue[index])
-        put_queue.push_back(reset_queue[index]);
-      reset_queue.delete();
-    end
-    if (fab) begin
-      fab_rst_n = 0;
-      fab_resets++;
-    end
+    if (core)
+      core_pin_low();
+    if (fab)
+      fab_pin_low();
     #(length);
     @(posedge clk_core);
     #(core_period * 0.2);
-    if (core) begin
-      core_rst_n = 1;
-      release_cycle = core_cycle;
-    end
-    if (fab)
-      fab_rst_n = 1;
     if (core)
-      fork
-        check_first_cycle();
-      join_none
+      core_pin_high();
+    if (fab)
+      fab_pin_high();
   endtask
 
   // Reset ends on the fourth rising edge after release, so no vic_ transfer may complete on
@@ -469,25 +490,112 @@ module otaru_tb;
     end
   endtask
 
-  task automatic fab_reset_pulse(real length);
-    @(posedge clk_fab);
-    #(fab_period * 0.3);
-    fab_rst_n = 0;
-    fab_resets++;
+  // The fall is placed on clk_core instead when the sweep counts clk_core cycles
+  task automatic fab_reset_pulse(real length, bit on_core = 0);
+    if (on_core) begin
+      @(posedge clk_core);
+      #(core_period * 0.3);
+    end else begin
+      @(posedge clk_fab);
+      #(fab_period * 0.3);
+    end
+    fab_pin_low();
     #(length);
     @(posedge clk_fab);
     #(fab_period * 0.2);
-    fab_rst_n = 1;
+    fab_pin_high();
   endtask
 
-  task automatic start_run();
-    #(minimum_reset() * 2);
+  // Each pin's edges are placed on its own clock. The core pin's fall and rise
+  // follow the AXI4 pin's by the given clk_fab periods, or lead them when
+  // negative, and both pins stay low for minimum_reset() after the later fall.
+  task automatic reset_staggered(int fall_delay, int rise_delay);
+    if (fall_delay == 0) begin
+      @(posedge clk_core);
+      #(core_period * 0.3);
+      fab_pin_low();
+      core_pin_low();
+    end else if (fall_delay > 0) begin
+      @(posedge clk_fab);
+      #(fab_period * 0.3);
+      fab_pin_low();
+      #(fall_delay * fab_period);
+      @(posedge clk_core);
+      #(core_period * 0.3);
+      core_pin_low();
+    end else begin
+      @(posedge clk_core);
+      #(core_period * 0.3);
+      core_pin_low();
+      #(-fall_delay * fab_period);
+      @(posedge clk_fab);
+      #(fab_period * 0.3);
+      fab_pin_low();
+    end
+    #(minimum_reset());
+
+    if (rise_delay == 0) begin
+      @(posedge clk_core);
+      #(core_period * 0.2);
+      core_pin_high();
+      fab_pin_high();
+    end else if (rise_delay > 0) begin
+      @(posedge clk_fab);
+      #(fab_period * 0.2);
+      fab_pin_high();
+      #(rise_delay * fab_period);
+      @(posedge clk_core);
+      #(core_period * 0.2);
+      core_pin_high();
+    end else begin
+      @(posedge clk_core);
+      #(core_period * 0.2);
+      core_pin_high();
+      #(-rise_delay * fab_period);
+      @(posedge clk_fab);
+      #(fab_period * 0.2);
+      fab_pin_high();
+    end
+    note($sformatf("resets apart: core pin fell %0.2f and rose %0.2f clk_fab periods after the AXI4 pin, low %0.1f and %0.1f ns",
+                   (core_fell_at - fab_fell_at) / fab_period, (core_rose_at - fab_rose_at) / fab_period,
+                   core_rose_at - core_fell_at, fab_rose_at - fab_fell_at));
+  endtask
+
+  task automatic start_run(real length = -1.0);
+    if (length < 0)
+      length = minimum_reset() * 2;
+    #(length);
     @(posedge clk_core);
     #(core_period * 0.2);
     core_rst_n = 1;
     fab_rst_n = 1;
     release_cycle = core_cycle;
     check_first_cycle();
+  endtask
+
+  // Both return half a cycle before the rising edge that takes the next vic_
+  // beat, or the next read or write burst
+  task automatic wait_vic_beat(int timeout = 20000);
+    for (int waited = 0; waited < timeout; waited++) begin
+      @(negedge clk_core);
+      #0.01;
+      if (core_rst_n && vic_tvalid && s_vic_tready)
+        return;
+    end
+    fail($sformatf("no vic_ beat taken in %0d cycles", timeout));
+  endtask
+
+  task automatic wait_burst(bit write, int timeout = 20000);
+    for (int waited = 0; waited < timeout; waited++) begin
+      @(negedge clk_fab);
+      #0.01;
+      if (fab_rst_n && (write ? (memory.s_awvalid && memory.axi_awready) : (memory.s_arvalid && memory.axi_arready)))
+        return;
+    end
+    if (write)
+      fail($sformatf("no write burst in %0d clk_fab cycles", timeout));
+    else
+      fail($sformatf("no read burst in %0d clk_fab cycles", timeout));
   endtask
 
   // ----------------------------------------------------------------
@@ -709,6 +817,26 @@ module otaru_tb;
   localparam int FULL_LOAD_CYCLES = 8000;
   localparam int SHORTEST_WINDOW  = 5000;
   localparam int REBUILD_LATENCY  = 8;
+  localparam int SEALED_STRIDE    = 4;
+
+  // Every stride-th segment is loaded sealed, with live units and an age under
+  // the workload victim's, so that the rebuild pushes one entry every few
+  // segments it reads. Granted segments and the victim are left out.
+  function automatic void load_sealed(int victim, int pops);
+    int segments [$];
+    int units [$];
+    int seals [$];
+    for (int segment = 2; segment < SEGMENTS; segment += SEALED_STRIDE) begin
+      if (board.granted.exists(segment) || segment == victim)
+        continue;
+      segments.push_back(segment);
+      units.push_back($urandom_range(200 << 14, 1));
+      seals.push_back(TIMESTAMP - $urandom_range(89, 1));
+    end
+    foreach (segments[index])
+      send_urgent(load_packet(segments[index], units[index], seals[index]));
+    expect_order(segments, units, seals, pops);
+  endfunction
 
   task automatic test_workload();
     word_t keys [$];
@@ -740,7 +868,9 @@ module otaru_tb;
     random_puts(50, 512, 4096, keys, 0);
     send_victim(victim);
 
-    // Second rebuild, requested on the put stream once relocation runs
+    // Second rebuild, requested on the put stream once relocation runs, with
+    // the sealed segments loaded ahead of it while the heap is empty
+    load_sealed(victim, 3);
     wait_cycles(2000);
     rebuild = write_packet(REG_CONTROL, 3);
     send_urgent(rebuild);
@@ -762,8 +892,10 @@ module otaru_tb;
     if (window_end - window_start < SHORTEST_WINDOW)
       fail($sformatf("full-load window of %0d cycles, puts or victim pages ran out", window_end - window_start));
 
+    // The rebuild's first pops follow the victim, with empty pages
     wait_sent();
     wait_done(1);
+    respond_victims(2, 1);
     drain();
     figure = page_cycles();
     $display("FIGURE page_cycles %0d", figure);
@@ -1462,7 +1594,7 @@ module otaru_tb;
 
   task automatic test_reset();
     word_t keys [$];
-    start_run();
+    start_run(minimum_reset());
     configure(8);
 
     // Core reset alone in mid-traffic; the host's first packet waits at release
@@ -1499,6 +1631,13 @@ module otaru_tb;
   // AXI4 reset swept over window exchanges
   // ----------------------------------------------------------------
 
+  // Offsets in clk_core cycles from a victim's first vic_ beat past the first
+  // read burst of its window load (10 cycles later), and in clk_fab cycles
+  // from the first write burst of a write-back past its first response
+  // reaching clk_core (20 cycles later)
+  localparam int REQUEST_CYCLES  = 11;
+  localparam int RESPONSE_CYCLES = 24;
+
   task automatic test_fabreset();
     int segments [$];
     int units [$];
@@ -1507,13 +1646,18 @@ module otaru_tb;
     int phase;
     int victim;
     int mark;
+    int first_request;
+    int first_response;
     word_t keys [$];
 
-    start_run();
+    // The run starts from the shortest reset
+    start_run(minimum_reset());
     configure(8);
     phase = seed % 4;
     offsets = '{0, 1, 2, 3, 4, 5, 6, 7, 9, 12, 16, 24, 40, 70, 120, 200, 300, 420, 520};
-    for (int index = 0; index < offsets.size() + 6; index++) begin
+    first_request = offsets.size() + 6;
+    first_response = first_request + REQUEST_CYCLES + 1;
+    for (int index = 0; index < first_response + RESPONSE_CYCLES + 1; index++) begin
       segments.push_back(4300 + index);
       build_victim(4300 + index, 12, 100, 2000, 80);
       units.push_back(victim_units[4300 + index]);
@@ -1536,15 +1680,124 @@ module otaru_tb;
         while (axi_read_bursts == mark)
           @(posedge clk_fab);
         repeat (offsets[index] + phase) @(posedge clk_fab);
-      end else begin
+        fab_reset_pulse(minimum_reset());
+      end else if (index < first_request) begin
         mark = axi_write_bursts;
         send_victim(victim);
         while (axi_write_bursts == mark)
           @(posedge clk_fab);
         repeat ((index - offsets.size()) * 37 + phase) @(posedge clk_fab);
+        fab_reset_pulse(minimum_reset());
+      end else if (index < first_response) begin
+        // Window request crossing, one clk_core cycle each
+        send_victim(victim);
+        wait_vic_beat();
+        repeat (index - first_request) @(negedge clk_core);
+        fab_reset_pulse(minimum_reset(), 1);
+      end else begin
+        // Write response crossing, one clk_fab cycle each
+        send_victim(victim);
+        wait_burst(1);
+        repeat (index - first_response) @(negedge clk_fab);
+        fab_reset_pulse(minimum_reset());
       end
-      fab_reset_pulse(minimum_reset());
       wait_done(index + 1);
+    end
+    drain();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Core resets swept over the clock crossings
+  // ----------------------------------------------------------------
+
+  // Each victim comes from its own rebuild, because a core reset empties the heap
+  task automatic crossing_victim(int segment);
+    int segments [$];
+    int units [$];
+    int seals [$];
+    build_victim(segment, 8, 100, 1500, 80);
+    segments.push_back(segment);
+    units.push_back(victim_units[segment]);
+    seals.push_back(TIMESTAMP - 40);
+    load_and_expect(segments, units, seals, 1);
+    send(write_packet(REG_CONTROL, 3));
+    wait_victim(board.victim_messages + 1);
+    send_victim(segment);
+  endtask
+
+  // A core reset alone at about 15 cycles into a write-back let the drained
+  // exchange end while the reset was still seen on clk_fab, and the next
+  // window load then issued no burst. crossing_stall repeats those offsets
+  // with a victim right after each reset.
+  localparam int RESPONSE_STALL_FIRST = 14;
+  localparam int RESPONSE_STALL_LAST  = 18;
+
+  task automatic test_crossing();
+    int victim;
+    int gaps [$];
+    watchdog_cycles = 1600000;
+    start_run(minimum_reset());
+    configure(8);
+    victim = 4400;
+
+    // Window request crossing, one clk_core cycle each
+    for (int offset = 0; offset <= REQUEST_CYCLES; offset++) begin
+      crossing_victim(victim++);
+      wait_vic_beat();
+      repeat (offset) @(negedge clk_core);
+      reset_pulse(1, 0, minimum_reset());
+      configure(8);
+    end
+
+    // Write response crossing, one clk_fab cycle each, for the core reset and
+    // then both. Both pins fall in one instant inside the clk_fab cycle and
+    // rise up to four clk_fab periods apart, either pin first.
+    gaps = '{0, 1, -1, 2, -2, 3, -3, 4, -4};
+    for (int both = 0; both < 2; both++)
+      for (int offset = 0; offset <= RESPONSE_CYCLES; offset++) begin
+        crossing_victim(victim++);
+        wait_burst(1);
+        repeat (offset) @(negedge clk_fab);
+        @(posedge clk_fab);
+        if (both)
+          reset_staggered(0, gaps[offset % gaps.size()]);
+        else
+          reset_pulse(1, 0, minimum_reset());
+        configure(8);
+      end
+
+    // One pin falls while the other is low, in a window load
+    for (int order = 0; order < 2; order++) begin
+      crossing_victim(victim++);
+      wait_burst(0);
+      repeat (20) @(negedge clk_fab);
+      reset_staggered(order ? -3 : 3, order ? -3 : 3);
+      configure(8);
+    end
+
+    // A whole victim after the resets
+    crossing_victim(victim);
+    wait_done(board.victims_done + 1);
+    drain();
+  endtask
+
+  // Each window load after such a reset must start within 5,000 cycles
+  task automatic test_crossing_stall();
+    int victim;
+    watchdog_cycles = 300000;
+    start_run(minimum_reset());
+    configure(8);
+    victim = 4500;
+    for (int offset = RESPONSE_STALL_FIRST; offset <= RESPONSE_STALL_LAST; offset++) begin
+      crossing_victim(victim++);
+      wait_burst(1);
+      repeat (offset) @(negedge clk_fab);
+      @(posedge clk_fab);
+      reset_pulse(1, 0, minimum_reset());
+      configure(8);
+      crossing_victim(victim++);
+      wait_burst(0, 5000);
+      wait_done(board.victims_done + 1);
     end
     drain();
   endtask
@@ -1566,11 +1819,15 @@ module otaru_tb;
       "heap":     test_heap();
       "reset":    test_reset();
       "fabreset": test_fabreset();
+      "crossing": test_crossing();
+      "crossing_stall": test_crossing_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     board.finish();
     $display("cycles %0d, core resets %0d, fab resets %0d, most puts outstanding %0d",
              core_cycle, core_resets, fab_resets, put_outstanding_max);
+    $display("AXI4 releases %0d, earliest first burst after a release on clk_fab edge %0d",
+             memory.releases, memory.first_burst_least);
     if (fail_count != 0) begin
       $display("BENCH FAIL");
       $fatal(1, "%0d checks failed", fail_count);

@@ -97,6 +97,21 @@ module otaru_tb_axi (
   bit          ar_stall;
   int          fab_edges;
 
+  // A core reset reaches the clk_fab side through the core synchronizer and a
+  // two-stage crossing, so a write burst taken up to four clk_fab edges after
+  // core_rst_n falls can still belong to the abandoned write-back. Bursts are
+  // marked with the core resets counted four edges before their address.
+  localparam int CORE_RESET_EDGES = 4;
+  int unsigned reset_history [$];
+  int unsigned settled_resets = 0;
+
+  // Since the last release of fab_rst_n
+  int          release_edges;
+  bit          burst_pending = 1;
+  int          first_valid_edge = -1;
+  int          releases = 0;
+  int          first_burst_least = -1;
+
   initial begin
     axi_awready = 0;
     axi_wready = 0;
@@ -143,6 +158,15 @@ module otaru_tb_axi (
     logic [39:0] address;
     logic [255:0] line;
 
+    if (burst_pending && ((s_arvalid && axi_arready) || (s_awvalid && axi_awready))) begin
+      burst_pending = 0;
+      if (release_edges != first_valid_edge + 1)
+        fail($sformatf("first burst after the AXI4 reset taken on edge %0d, its valid rose after edge %0d",
+                       release_edges, first_valid_edge));
+      if (first_burst_least < 0 || release_edges < first_burst_least)
+        first_burst_least = release_edges;
+    end
+
     if (s_arvalid && axi_arready) begin
       axi_read_bursts++;
       if (s_arlen != 15 || s_arsize != 5 || s_arburst != 1 || s_arid != 0)
@@ -172,7 +196,7 @@ module otaru_tb_axi (
         fail($sformatf("write burst id %0d len %0d size %0d burst %0d", s_awid, s_awlen, s_awsize, s_awburst));
       check_address(s_awaddr, "write");
       write_address.push_back(s_awaddr);
-      write_reset_mark.push_back(core_resets);
+      write_reset_mark.push_back(settled_resets);
     end
 
     if (s_wvalid && axi_wready) begin
@@ -249,9 +273,9 @@ module otaru_tb_axi (
 
   task automatic fab_drive();
     int ordinal;
-    axi_awready = ($urandom_range(99) < axi_ready_percent);
-    axi_wready = ($urandom_range(99) < axi_ready_percent);
-    axi_arready = ($urandom_range(99) < axi_ready_percent);
+    axi_awready = ($urandom_range(99) < axi_ready_percent) || burst_pending;
+    axi_wready = ($urandom_range(99) < axi_ready_percent) || burst_pending;
+    axi_arready = ($urandom_range(99) < axi_ready_percent) || burst_pending;
 
     foreach (read_wait[position])
       if (read_wait[position] > 0)
@@ -281,6 +305,26 @@ module otaru_tb_axi (
   endtask
 
   // ----------------------------------------------------------------
+  // End of the AXI4 reset
+  // ----------------------------------------------------------------
+
+  // The reset ends on the fourth rising edge of clk_fab after the release
+  // (two synchronizer stages, the registered copy, then the first register
+  // stage), so no transfer may complete on edges 1 to 3. The slave stays
+  // ready from the release to the block's first burst, which must then be
+  // taken in the first cycle of its valid.
+  task automatic release_sample();
+    if (release_edges <= 2 && (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_arvalid !== 1'b0
+                               || axi_bready !== 1'b0 || axi_rready !== 1'b0))
+      fail($sformatf("AXI4 valid or ready high after edge %0d of the AXI4 release: aw %b w %b ar %b b %b r %b",
+                     release_edges, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready));
+    if (release_edges == 4 && axi_bready !== 1'b1)
+      fail("axi_bready low after the fourth edge of the AXI4 release");
+    if (burst_pending && first_valid_edge < 0 && (axi_arvalid === 1'b1 || axi_awvalid === 1'b1))
+      first_valid_edge = release_edges;
+  endtask
+
+  // ----------------------------------------------------------------
   // Clock loop; the slave shares fab_rst_n
   // ----------------------------------------------------------------
 
@@ -290,6 +334,11 @@ module otaru_tb_axi (
       @(posedge clk_fab);
       fab_cycle++;
       fab_edges++;
+      reset_history.push_back(core_resets);
+      if (reset_history.size() > CORE_RESET_EDGES)
+        settled_resets = reset_history.pop_front();
+      if (fab_rst_n)
+        release_edges++;
       if (!fab_rst_n) begin
         if (fab_edges > 4 && (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_arvalid !== 1'b0))
           fail("AXI4 valid high while fab_rst_n is low");
@@ -303,9 +352,14 @@ module otaru_tb_axi (
       @(negedge clk_fab);
       if (fab_rst_n && core_rst_n && quiet_cycles > 40 && axi_bready !== 1'b1)
         fail("axi_bready low outside reset");
+      if (fab_rst_n)
+        release_sample();
       fab_sample();
       if (!fab_rst_n) begin
         clear_state();
+        release_edges = 0;
+        burst_pending = 1;
+        first_valid_edge = -1;
         aw_stall = 0;
         w_stall = 0;
         ar_stall = 0;
@@ -320,6 +374,9 @@ module otaru_tb_axi (
       end
     end
   end
+
+  always @(posedge fab_rst_n)
+    releases++;
 
   // Valids fall with the reset pin, without a clock edge
   always @(negedge fab_rst_n) begin
