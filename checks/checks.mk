@@ -48,3 +48,20 @@ ir-map: $(FINAL_DIR)/$(TOP).def
 ir-map-bad: $(FINAL_DIR)/$(TOP).def
 	python3 flow/ir_map.py $(IR_RUN)/ir --def $< --lef-dir $(PLATFORM_DIR)/lef --inject truncated; \
 	test $$? -eq 1
+
+# ================================================================
+# V0 cuts and router patches
+# ================================================================
+
+# The router's M1 patches on both sides of a cell's V0 break a rule of the
+# kit's deck that the router does not know. Cells it finds go in
+# flow/eco_mend.txt.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: v0-patches v0-patches-bad
+
+v0-patches: $(ECO_DIR)/eco.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) checks/v0_patches.py $(ECO_DIR)/eco.def
+
+v0-patches-bad: $(ECO_DIR)/eco.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) checks/v0_patches.py $(ECO_DIR)/eco.def --inject; \
+	test $$? -eq 1
