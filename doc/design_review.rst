@@ -178,10 +178,10 @@ V4   IR at three heads near the 2.4% limit    high   Balanced M9 straps under th
                                                      M8 and M9 straps, M7 at 5.4 um               sign-off ir
 F1   The [[retimed]] entry names registers    medium The carry is written as a plain sum and the  sign-off rtl (7 of 7
      that synthesis did not move                     entry is dropped                             without the entry)
-F2   The rtl check's tool row rests on a      medium The limit follows the run's -j (3,000 at     signoff --only rtl at
-     solver conflict limit of 100 against            -j 2, 100 at -j 3 to 6), no documented       -j 2 and -j 6, whole
-     3,000                                           setting. The check passes at both on the     sign-off run
-                                                     1.7:1 layout, so the row is removed.
+F2   The rtl check's tool row rests on a      medium The check alone passes at -j 2 and -j 6,     signoff --only rtl at
+     solver conflict limit of 100 against            going on to a limit of 3,000. Whole runs at  -j 2 and -j 6, whole
+     3,000                                           patience 4 and 8 end at 100 and fail, so     sign-off runs
+                                                     the tool row stands.
 F3   The power window may hold no heap        high   The workload window opens on a rebuild       power_top share line,
      rebuild                                         request and holds puts and relocation        checks/power.py
 F4   Review case S5 has no test               high   Unit bench of the log's last page            tb/unit/log_head_tb
