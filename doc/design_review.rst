@@ -145,10 +145,12 @@ L2   Abutting frame and bitmap macros break   medium A 0.19 um gap between adjac
 L3   Bitmap banks over two frame channel      medium Bitmap banks under the interface band        runs/route_upright
      mouths overflow global routing by 247                                                        (global route)
      tracks
-L4   Copies of a unit's clock gate that the   medium Each copy is named as a clone of the gate    sign-off rtl
-     layout makes beside far SRAMs have no           it copies, which the comparison then pairs   (macros), make equiv
-     partner in the RTL, so the comparison           with it
-     with the RTL can't pair 13 macro clocks
+L4   Copies of a unit's clock gate that the   medium Each table and bitmap bank has a gate of     sign-off rtl
+     layout makes beside far SRAMs have no           its own in the RTL (``u_bank_gate``), which  (macros), make equiv
+     partner in the RTL, so the comparison           the clock tree stage moves beside the macro.
+     with the RTL can't pair 13 macro clocks         Copies named as clones of the root gate were
+                                                     still left unpaired at the whole run's
+                                                     first conflict limit.
 ==== ======================================== ====== ============================================ =====================
 
 7 Outline and closure

@@ -137,7 +137,30 @@ foreach {iterm root} $sram_clocks {
     lassign [$gate getLocation] gate_x gate_y
     set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
   }
-  if {$distance > $far_gate} {
+  if {$gate ne "" && [is_sram_feeder $gate]} {
+    # The macro's own gate moves beside it and keeps its net. It takes the
+    # size that placement gave the unit's root gate, because the size from
+    # synthesis left the table's clock pins 60 ps over the slew limit.
+    set unit [lindex [split [$gate getName] .] 0]
+    foreach root_gate [list $unit.u_clock_gate.u_icg $unit.u_gate.u_icg] {
+      if {[set found [$block findInst $root_gate]] ne "NULL"} {
+        $gate swapMaster [$found getMaster]
+      }
+    }
+    $gate setPlacementStatus PLACED
+    $gate setLocation $x $y
+    if {[set group [$gate getGroup]] ne "NULL"} {
+      $group removeInst $gate
+    }
+    set group [fence_at $x $y]
+    if {$group ne ""} {
+      $group addInst $gate
+    }
+    $iterm connect $root
+    lappend sram_nets $iterm $clock_root $gate CLK GCLK 45.0
+    incr index
+    continue
+  } elseif {$distance > $far_gate} {
     # Named as a clone of the gate it copies, so that a comparison with the
     # RTL pairs the two
     set feeder [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
@@ -188,5 +211,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts [format "cts: SRAM clock feeders pass %d, register mean %.1f ps, widest miss %.1f ps" $pass $core_mean $worst]
 }
 puts "cts: [llength [lsearch -all -glob [lmap {a b feeder c d e} $sram_nets {$feeder getName}] *_clone*]] SRAM clock gates copied beside their macros"
+puts "cts: [llength [lsearch -all -glob [lmap {a b feeder c d e} $sram_nets {$feeder getName}] *u_bank_gate*]] bank clock gates moved beside their macros"
 
 write_stage cts_tree

@@ -147,7 +147,7 @@ set core_mean [mean_arrival clk_core]
 set feeders {}
 set delays 0
 foreach inst [$block getInsts] {
-  if {![string match sram_clock_* [$inst getName]] && ![string match *_clone* [$inst getName]]} continue
+  if {![is_sram_feeder $inst]} continue
   foreach iterm [[[output_of $inst] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       lappend feeders $iterm $inst
@@ -229,7 +229,7 @@ report_port_skew $arrivals after
 # The SRAM clock gate copies join the scan_en net far from its tree, and their
 # SE pins reached 768 ps of slew. The enable tree is rebuilt for slew first.
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 10
 puts "cts: [adopt_buffers] repair buffers joined the channel fences"
 global_connect

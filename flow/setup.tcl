@@ -49,6 +49,14 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE)
 }
 
+# Cells that clock one macro each: buffers and gate copies that the clock
+# tree stage adds, and the banks' own gates
+proc is_sram_feeder {inst} {
+  set name [$inst getName]
+  expr {[string match sram_clock_* $name] || [string match *_clone* $name]
+        || [string match *.u_bank_gate.u_icg $name]}
+}
+
 # Tie cells whose net has no reader left after rewiring
 proc remove_idle_ties {} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -151,7 +159,7 @@ proc tree_nets {root} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match sram_clock_* [$inst getName]] || [string match *_clone* [$inst getName]]} continue
+      if {[is_sram_feeder $inst]} continue
       if {[string match BUF* [[$inst getMaster] getName]] && [set output [output_of $inst]] ne ""} {
         lappend nets [$output getNet]
       }

@@ -465,8 +465,19 @@ module segment_table
     assign write_here = write_valid_q && (write_q.seg[1:0] == 2'(bank));
     assign read_here  = issue_moves && issue_sram_read && (issue_op_q.seg[1:0] == 2'(bank));
 
+    // Each bank has a gate of its own on the root's enable, because the
+    // layout places it beside the macro, far from the root gate
+    logic bank_clk;
+
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
     sram_segment u_sram (
-      .clk   (gated_clk),
+      .clk   (bank_clk),
       .ce    (init_busy_q || write_here || read_here),
       .we    (init_busy_q || write_here),
       .addr  (init_busy_q ? init_address_q : (write_here ? write_q.seg[SEG_W-1:2] : issue_op_q.seg[SEG_W-1:2])),

@@ -25,11 +25,14 @@ module validity_bitmap
   // ================================================================
 
   logic gated_clk;
+  logic gate_enable;
   logic looked_up;
+
+  assign gate_enable = lookup_valid | load_valid | looked_up | lookup_bit | rst;
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (lookup_valid | load_valid | looked_up | lookup_bit | rst),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -57,8 +60,19 @@ module validity_bitmap
     assign bank_we[bank]   = load_hit;
     assign bank_addr[bank] = load_valid ? load_line[7:0] : lookup_granule[15:8];
 
+    // Each bank has a gate of its own on the root's enable, because the
+    // layout places it beside the macro, far from the root gate
+    logic bank_clk;
+
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
     sram_bitmap u_sram (
-      .clk   (gated_clk),
+      .clk   (bank_clk),
       .ce    (bank_ce[bank]),
       .we    (bank_we[bank]),
       .addr  (bank_addr[bank]),
