@@ -292,25 +292,50 @@ for {set pair 0} {$pair < $bitmap_pairs} {incr pair} {
     [lrange $banks [expr {2 * $pair}] [expr {2 * $pair + 1}]] [expr {!$lower}]
 }
 
-# Heap levels 6 and 7 above the table in two columns from the east edge,
-# pins facing the heap logic to the west, each column 6 um clear of the pins
-# of the one east of it
-set heap_x [expr {$core_right}]
-set heap_y [snap_up [expr {$table_top + 2.0}]]
-foreach master_name {fakeram7_64x28 fakeram_32x46} {
-  set column_width 0.0
-  set y $heap_y
-  foreach inst [macros_of $master_name] {
-    lassign [macro_size $inst] width height
-    set column_width [expr {max($column_width, $width)}]
-    place_at $inst [snap_down [expr {$heap_x - $width}]] $y [orient_toward [$inst getMaster] west 0]
-    set y [snap_up [expr {$y + $height + 1.0}]]
-  }
-  if {$y > $core_top - $interface_band + 1.0} {
-    error [format "heap macros reach %.2f um, into the interface band" $y]
-  }
-  set heap_x [expr {$heap_x - $column_width - 6.0}]
+# Heap levels 6 and 7 in one row above the table, pins facing west, each
+# macro 6 um clear of the pins of the one east of it. Their clock pins draw
+# about 2.8 mW a macro whenever the heap runs, the densest load of the block,
+# so the row is centred between the two bump columns over the table and no
+# cells stand in the gaps, whose short rails the grid feeds poorly. In two
+# columns at the east edge they dropped 3.8% on VDD at full load.
+set heap_macros [concat [macros_of fakeram_32x46] [macros_of fakeram7_64x28]]
+set heap_gap   6.0
+set heap_width [expr {-$heap_gap}]
+set heap_height 0.0
+foreach inst $heap_macros {
+  lassign [macro_size $inst] width height
+  set heap_width  [expr {$heap_width + $width + $heap_gap}]
+  set heap_height [expr {max($heap_height, $height)}]
 }
+set bump_pitch 50.0
+set bump_columns [expr {int($die_width / $bump_pitch)}]
+set bump_first [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set table_middle [expr {($table_left + $core_right) / 2}]
+set heap_middle $table_middle
+set best 1e9
+for {set column 0} {$column < $bump_columns - 1} {incr column} {
+  set middle [expr {$bump_first + ($column + 0.5) * $bump_pitch}]
+  if {abs($middle - $table_middle) < $best} {
+    set best [expr {abs($middle - $table_middle)}]
+    set heap_middle $middle
+  }
+}
+set heap_x [expr {max($table_left, min($core_right - $heap_width, $heap_middle - $heap_width / 2))}]
+set heap_x [snap_down $heap_x]
+set heap_y [snap_up [expr {$table_top + 2.0}]]
+if {$heap_y + $heap_height > $core_top - $interface_band} {
+  error [format "heap macros reach %.2f um, into the interface band" [expr {$heap_y + $heap_height}]]
+}
+set heap_gaps {}
+foreach inst $heap_macros {
+  lassign [macro_size $inst] width height
+  place_at $inst $heap_x $heap_y [orient_toward [$inst getMaster] west 0]
+  set heap_x [snap_up [expr {$heap_x + $width}]]
+  lappend heap_gaps [list $heap_x [expr {$heap_x + $heap_gap}]]
+  set heap_x [snap_down [expr {$heap_x + $heap_gap}]]
+}
+set heap_gaps [lrange $heap_gaps 0 end-1]
+puts [format "floorplan: heap row of %.2f um centred at %.2f um" $heap_width $heap_middle]
 
 # ================================================================
 # Taps
@@ -360,8 +385,13 @@ foreach {name channel macros open} $channels {
     incr rows_cut [cut_rows [expr {$x1 - $side}] $y2 [expr {$x2 + $side}] [expr {$y2 + $depth}]]
   }
 }
+foreach gap $heap_gaps {
+  lassign $gap x1 x2
+  incr rows_cut [cut_rows [expr {round($x1 * $dbu)}] [expr {round($heap_y * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round(($heap_y + $heap_height) * $dbu)}]]
+}
 set halo 1.0
-puts "floorplan: $rows_cut rows cut at the channel mouths"
+puts "floorplan: $rows_cut rows cut at the channel mouths and heap gaps"
 
 # Taps every 25 um, with rows cut 1 um clear of each macro
 tapcell -distance 25 -tapcell_master $env(TAP_CELL) -endcap_master $env(TAP_CELL) \

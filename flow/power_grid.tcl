@@ -90,6 +90,18 @@ define_pdn_grid -name macro_turned -voltage_domains CORE -macro \
   -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid macro_turned -layers {M4 M6}
 
+# The heap macros draw as much as a frame macro on a fiftieth of its area.
+# On the core grid each took its current through one M5 strap and two V5
+# stacks, which alone dropped 10 mV, so they get M5 and M6 straps of their
+# own at a fifth of the core pitch.
+define_pdn_grid -name macro_heap -voltage_domains CORE -macro \
+  -cells {fakeram_32x46 fakeram7_64x28} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macro_heap -layer M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 0.300
+add_pdn_stripe -grid macro_heap -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.300
+add_pdn_connect -grid macro_heap -layers {M4 M5}
+add_pdn_connect -grid macro_heap -layers {M5 M6}
+add_pdn_connect -grid macro_heap -layers {M6 M7} -cut_pitch {0.34 0.08}
+
 pdngen
 
 # ================================================================
