@@ -34,7 +34,7 @@ global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $stage_dir/congestion.rpt -guide_file $stage_dir/route.guide
 
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 10
 puts "grt: [adopt_buffers] repair buffers joined the channel fences"
 global_connect

@@ -161,7 +161,10 @@ global_connect
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+# Setup repair keeps every cell's logic and pin order in this stage and the
+# later ones. Its pin swaps rebuilt some 500 cones, and the equivalence proof
+# of the final netlist against synthesis then left 238 registers undecided.
+repair_timing -setup -skip_pin_swap
 puts "place: [adopt_buffers] repair buffers joined the channel fences"
 global_connect
 detailed_placement
