@@ -16,6 +16,8 @@ VTS = ("R", "L", "SL")
 
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)[^;]*?(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 PATCH = re.compile(r"^\s+-\s+(\S+)|M1 \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", re.M)
+SEGMENT = re.compile(r"M1 \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)")
+M1_HALF_WIDTH = 9
 
 
 def finish(passed, figure, code=None):
@@ -85,7 +87,7 @@ def placed_cuts(text, cuts, sizes):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="V0 cuts met by router M1 patches on more than one side")
+    parser = argparse.ArgumentParser(description="V0 cuts that router M1 of one net leaves on two opposite edges")
     parser.add_argument("def_file")
     parser.add_argument("--inject", action="store_true",
                         help="add a patch mirrored across the first V0 that a patch touches")
@@ -105,11 +107,26 @@ def main():
     # A patch touches a cut when the two boxes meet or overlap
     touches = collections.defaultdict(list)
     patches = 0
-    for match in PATCH.finditer(nets):
-        if match.group(1):
-            continue
-        x, y, left, bottom, right, top = map(int, match.groups()[1:])
-        patch = (x + left, y + bottom, x + right, y + top)
+    # Router M1 is either a patch or a wire stub, taken with its end
+    # extensions, and kept with its net
+    shapes = []
+    net = None
+    for line in nets.split("\n"):
+        named = re.match(r"^\s+-\s+(\S+)", line)
+        if named:
+            net = named.group(1)
+        for match in PATCH.finditer(line):
+            if match.group(1):
+                continue
+            x, y, left, bottom, right, top = map(int, match.groups()[1:])
+            shapes.append((x + left, y + bottom, x + right, y + top, net))
+        for match in SEGMENT.finditer(line):
+            x1, y1 = int(match.group(1)), int(match.group(2))
+            x2 = x1 if match.group(3) == "*" else int(match.group(3))
+            y2 = y1 if match.group(4) == "*" else int(match.group(4))
+            shapes.append((min(x1, x2) - M1_HALF_WIDTH, min(y1, y2) - M1_HALF_WIDTH,
+                           max(x1, x2) + M1_HALF_WIDTH, max(y1, y2) + M1_HALF_WIDTH, net))
+    for patch in shapes:
         patches += 1
         for column in range(patch[0] // 2000 - 1, patch[0] // 2000 + 2):
             for row in range(patch[1] // 2000 - 1, patch[1] // 2000 + 2):
@@ -120,15 +137,26 @@ def main():
         (name, cut), found = next(iter(touches.items()))
         patch = found[0]
         width = patch[2] - patch[0]
-        mirrored = (cut[2], patch[1], cut[2] + width, patch[3]) if patch[2] <= cut[0] + 1 else (cut[0] - width, patch[1], cut[0], patch[3])
+        mirrored = (cut[2], patch[1], cut[2] + width, patch[3], patch[4]) if patch[2] <= cut[0] + 1 \
+            else (cut[0] - width, patch[1], cut[0], patch[3], patch[4])
         touches[(name, cut)].append(mirrored)
         print(f"injected: a patch at {mirrored} across the V0 of {name}")
 
-    doubled = [(name, cut, found) for (name, cut), found in touches.items() if len(found) >= 2]
+    # The deck fails a cut that separate router shapes of one net, stubs or
+    # patches, leave on two opposite edges
+    def crosses(cut, found):
+        below = [f for f in found if f[1] < cut[1] and f[3] <= cut[3]]
+        above = [f for f in found if f[3] > cut[3] and f[1] >= cut[1]]
+        left  = [f for f in found if f[0] < cut[0] and f[2] <= cut[2]]
+        right = [f for f in found if f[2] > cut[2] and f[0] >= cut[0]]
+        same = lambda one, other: any(a[4] == b[4] for a in one for b in other)
+        return same(below, above) or same(left, right)
+
+    doubled = [(name, cut, found) for (name, cut), found in touches.items() if crosses(cut, found)]
     for name, cut, found in doubled:
-        print(f"{name}: V0 at ({cut[0] / 1000:.3f}, {cut[1] / 1000:.3f}) um met by {len(found)} patches")
-    figure = (f"{len(doubled)} V0 cuts met by two or more M1 patches, {len(touches)} by one or more, "
-              f"of {count} cuts and {patches} patches")
+        print(f"{name}: V0 at ({cut[0] / 1000:.3f}, {cut[1] / 1000:.3f}) um crossed by {len(found)} router M1 shapes")
+    figure = (f"{len(doubled)} V0 cuts crossed by router M1, {len(touches)} by one or more, "
+              f"of {count} cuts and {patches} shapes")
     finish(not doubled, figure)
 
 

@@ -35,30 +35,51 @@ report_check_types -max_slew -max_capacitance -violators > $stage_dir/eco_electr
 # row and its nets lose their wires, so that the repair's routing takes them
 # again with other pin access.
 set block [ord::get_db_block]
-set mend [open $env(FLOW_DIR)/eco_mend.txt]
-set mirrored 0
-while {[gets $mend line] >= 0} {
-  if {[regexp {^\s*(#|$)} $line]} continue
-  set name [lindex $line 0]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name to mend"
-  }
-  $inst setPlacementStatus PLACED
-  $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
-  $inst setPlacementStatus FIRM
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+
+proc mend_cells {names} {
+  set absent {}
+  foreach name $names {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend absent $name
+      continue
+    }
+    # The database turns a cell about its origin, so the cell is moved back
+    # onto its own site afterwards
+    set box [$inst getBBox]
+    set left [$box xMin]
+    set bottom [$box yMin]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $left - [$box xMin]}] [expr {$y + $bottom - [$box yMin]}]
+    $inst setPlacementStatus FIRM
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
-  incr mirrored
+  return $absent
+}
+
+set mend_list {}
+set mend [open $env(FLOW_DIR)/eco_mend.txt]
+while {[gets $mend line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  regexp {^\s*(\S+)} $line -> name
+  lappend mend_list $name
 }
 close $mend
-puts "eco: $mirrored cells mirrored and their nets unrouted"
+set absent [mend_cells $mend_list]
+if {[llength $absent]} {
+  error "eco: no instance [join $absent {, }] to mend"
+}
+puts "eco: [llength $mend_list] cells mirrored and their nets unrouted"
 
 # ================================================================
 # Repair
