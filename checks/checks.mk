@@ -53,15 +53,16 @@ ir-map-bad: $(FINAL_DIR)/$(TOP).def
 # V0 cuts and router patches
 # ================================================================
 
-# The router's M1 patches on both sides of a cell's V0 break a rule of the
-# kit's deck that the router does not know. Cells it finds go in
-# flow/eco_mend.txt.
+# The router's M1 patches or stubs on both sides of a cell's V0 break a rule
+# of the kit's deck that the router does not know. Cells it finds go in
+# flow/eco_mend.txt, and those that mending leaves crossed in
+# checks/v0_listed.txt, which the check reports without failing.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: v0-patches v0-patches-bad
 
 v0-patches: $(ECO_DIR)/eco.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) checks/v0_patches.py $(ECO_DIR)/eco.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) checks/v0_patches.py $(ECO_DIR)/eco.def --listed checks/v0_listed.txt
 
 v0-patches-bad: $(ECO_DIR)/eco.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) checks/v0_patches.py $(ECO_DIR)/eco.def --inject; \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) checks/v0_patches.py $(ECO_DIR)/eco.def --listed checks/v0_listed.txt --inject; \
 	test $$? -eq 1

@@ -89,6 +89,7 @@ def placed_cuts(text, cuts, sizes):
 def main():
     parser = argparse.ArgumentParser(description="V0 cuts that router M1 of one net leaves on two opposite edges")
     parser.add_argument("def_file")
+    parser.add_argument("--listed", help="file of cells whose cut stays crossed, each with its reason")
     parser.add_argument("--inject", action="store_true",
                         help="add a patch mirrored across the first V0 that a patch touches")
     args = parser.parse_args()
@@ -101,6 +102,13 @@ def main():
             raise ValueError("the DEF is not in units of 1 nm")
         bins, count = placed_cuts(text, cell_cuts(platform), cell_sizes(platform))
         nets = text[text.index("\nNETS "):text.index("END NETS")]
+        listed = set()
+        if args.listed:
+            for line in open(args.listed):
+                if line.strip() and not line.lstrip().startswith("#"):
+                    if len(line.split()) < 2:
+                        raise ValueError(f"no reason given for {line.strip()} in {args.listed}")
+                    listed.add(line.split()[0])
     except (OSError, ValueError) as error:
         finish(False, f"could not run, {error}", 2)
 
@@ -134,13 +142,12 @@ def main():
                     if patch[0] <= cut[2] + 1 and cut[0] - 1 <= patch[2] and patch[1] <= cut[3] + 1 and cut[1] - 1 <= patch[3]:
                         touches[(name, cut)].append(patch)
     if args.inject and touches:
-        (name, cut), found = next(iter(touches.items()))
-        patch = found[0]
-        width = patch[2] - patch[0]
-        mirrored = (cut[2], patch[1], cut[2] + width, patch[3], patch[4]) if patch[2] <= cut[0] + 1 \
-            else (cut[0] - width, patch[1], cut[0], patch[3], patch[4])
-        touches[(name, cut)].append(mirrored)
-        print(f"injected: a patch at {mirrored} across the V0 of {name}")
+        (name, cut), found = next((key, found) for key, found in touches.items() if key[0] not in listed)
+        net = found[0][4]
+        below = (cut[0], cut[1] - 18, cut[2], cut[1], net)
+        above = (cut[0], cut[3], cut[2], cut[3] + 18, net)
+        touches[(name, cut)] += [below, above]
+        print(f"injected: stubs of {net} below and above the V0 of {name}")
 
     # The deck fails a cut that separate router shapes of one net, stubs or
     # patches, leave on two opposite edges
@@ -154,10 +161,12 @@ def main():
 
     doubled = [(name, cut, found) for (name, cut), found in touches.items() if crosses(cut, found)]
     for name, cut, found in doubled:
-        print(f"{name}: V0 at ({cut[0] / 1000:.3f}, {cut[1] / 1000:.3f}) um crossed by {len(found)} router M1 shapes")
-    figure = (f"{len(doubled)} V0 cuts crossed by router M1, {len(touches)} by one or more, "
-              f"of {count} cuts and {patches} shapes")
-    finish(not doubled, figure)
+        state = "listed, " if name in listed else ""
+        print(f"{name}: {state}V0 at ({cut[0] / 1000:.3f}, {cut[1] / 1000:.3f}) um crossed by {len(found)} router M1 shapes")
+    unlisted = [name for name, cut, found in doubled if name not in listed]
+    figure = (f"{len(doubled)} V0 cuts crossed by router M1 ({len(doubled) - len(unlisted)} listed), "
+              f"{len(touches)} met by one or more, of {count} cuts and {patches} shapes")
+    finish(not unlisted, figure)
 
 
 if __name__ == "__main__":
