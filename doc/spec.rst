@@ -266,9 +266,10 @@ Bitmap banks    two rows of two mirrored pairs under the interface
                 band toward the AXI4 pins, ending over the table's
                 west edge, each pair facing an 8 um channel
 Segment table   south-east: two facing pairs of 2048x39 macros, each
-                pair on a 14 um channel with the table's pin logic,
-                and the heap macros in two columns above them on the
-                east edge
+                pair on a 14 um channel with the table's pin logic
+Heap macros     one row above the table, centred between the two bump
+                columns over it, 6 um apart with no cells between
+                them, on a grid of their own (M5 and M6 at 1.08 um)
 =============== ===================================================
 
 Every SRAM stands upright. The macros' signal pins are 24 nm squares on
