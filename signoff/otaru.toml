@@ -2,11 +2,10 @@
 # otaru.toml  Sign-off configuration of the flat block
 # ----------------------------------------------------------------
 
-# The rtl check proves first at a solver conflict limit of 100, and runs of
-# the check alone went on to 3,000 and passed. Whole runs at patience 4
-# stopped at 100 and left the clock gate copies unpaired. Every time-out is
-# doubled, on the reading that the second pass is cut by time in a loaded
-# whole run.
+# Every time-out is doubled. The setting came while whole runs left the
+# layout's copies of clock gates unpaired in the rtl check, which the banks'
+# own gates ended, and stays because the kit's deck and the mutants take most
+# of a whole run.
 include  = ["signoff/otaru.limits.toml", "signoff/otaru_power.toml"]
 design   = "design.json"
 patience = 8
