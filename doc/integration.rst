@@ -33,7 +33,7 @@ Die                  389.232 x 230.850 um, lower-left
 Core                 384.912 x 226.530 um,
                      lower-left corner at (2.160, 2.160)
                      um
-Core utilization     67.3% (cells, taps and macros)
+Core utilization     66.9% (cells, taps and macros)
 SRAM macros          24, all upright (doc/spec.rst section 3)
 Signal pins          1,747 (1,677 north, 70 south, none east or west)
 Supply pins          VDD and VSS on M9 and M8 (section 3.2)
@@ -380,15 +380,16 @@ Idle       ``+test=idle``     configured, then 4,000 cycles with no traffic
 ========== ================== ==========================================================
 
 The power in each workload window is listed below in mW, from
-checks/power.py. The SRAM part is an estimate (section 10).
+checks/power.py on the final layout of 08e2d06 (``make checks``). The
+SRAM part is an estimate (section 10).
 
 ============ ==================== ====================== ====================
 Power        Full load            Partial                Idle
 ============ ==================== ====================== ====================
-Cells        @@full_cells_mw@@    @@partial_cells_mw@@   @@idle_cells_mw@@
-SRAM         @@full_sram_mw@@     @@partial_sram_mw@@    @@idle_sram_mw@@
-Total        @@full_total_mw@@    @@partial_total_mw@@   @@idle_total_mw@@
-Cell share   100%                 @@partial_share_pct@@% @@idle_share_pct@@%
+Cells        32.43                8.36                   1.12
+SRAM         14.05                2.91                   0.00
+Total        46.47                11.27                  1.12
+Cell share   100%                 25.8%                  3.4%
 ============ ==================== ====================== ====================
 
 The cell share is the standard-cell power against that of full load, which

@@ -44,3 +44,5 @@ signoff_c1,0f979e9,signoff,23.7,0,14.2,,0,58656
 signoff_upright,d636487,signoff,23.7,0,14.2,,0,58656
 synth_heads_3,3f5dfa8,synth,-271,,,,,54211
 synth_heads_4,3f5dfa8,synth,-310,,,,,61142
+eco_heap_row,f687db4,eco,26.1,0.0,10.9,194,0,58687
+signoff_heap_row,08e2d06,signoff,30.1,0,11.9,,,58687
