@@ -4,10 +4,8 @@
 # ----------------------------------------------------------------
 
 import argparse
-import glob
 import os
 import re
-import shutil
 import subprocess
 import sys
 
@@ -15,10 +13,22 @@ KEY = "reset_x"
 TIME_LIMIT_S = 300
 CHECK_CYCLES = 400
 
-# Bad inputs: a register of a control output loses its reset line
+# scan_out carries the last flop of each chain, which need not be reset, so
+# it is reported beside the control outputs and does not decide the check
+TEST_PORTS = {"scan_out"}
+
+PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+CELL_MODELS = ["asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+               "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
+               "asap7sc7p5t_SEQ_RVT_TT_220101.v", "empty.v"]
+MACRO_MODELS = ["fakeram7_256x256", "fakeram_256x64", "fakeram7_2048x39", "fakeram_32x46",
+                "fakeram7_64x28"]
+
+# Bad inputs: the flop of a control output holds its own value through
+# reset, as if its reset were lost
 INJECTIONS = {
-    "write-valid": ("axi_master.sv", r"^\s*write_valid\s*<=\s*1'b0;\n"),
-    "queue-count": ("page_egress.sv", r"^\s*queue_count\s*<=\s*'0;\n"),
+    "write-valid": "u_axi_master.write_valid$",
+    "queue-count": "u_page_egress.queue_count[0]$",
 }
 
 
@@ -45,45 +55,45 @@ def simulator_command():
     return command.split()
 
 
-def rtl_files(work, injection):
-    files = sorted(glob.glob("rtl/*.sv"))
-    if "rtl/otaru_pkg.sv" not in files:
-        raise CannotRun("missing rtl/otaru_pkg.sv")
-    files.remove("rtl/otaru_pkg.sv")
-    files.insert(0, "rtl/otaru_pkg.sv")
-    if not injection:
-        return [os.path.abspath(path) for path in files]
-
-    # Broken copy of the RTL in the work folder
-    name, pattern = INJECTIONS[injection]
-    copy_dir = os.path.join(work, "rtl")
-    shutil.rmtree(copy_dir, ignore_errors=True)
-    os.makedirs(copy_dir)
-    for path in files:
-        shutil.copy(path, copy_dir)
-    target = os.path.join(copy_dir, name)
-    with open(target) as handle:
+def netlist_copy(work, netlist, injection):
+    """The routed netlist with one threshold voltage, since the kit models RVT only."""
+    if not os.path.exists(netlist):
+        raise CannotRun(f"missing netlist {netlist}")
+    with open(netlist) as handle:
         text = handle.read()
-    text, count = re.subn(pattern, "", text, count=1, flags=re.M)
-    if count != 1:
-        raise CannotRun(f"reset line for {injection} not found in {name}")
-    with open(target, "w") as handle:
+    text = re.sub(r"_ASAP7_75t_L\b", "_ASAP7_75t_R", text)
+    if injection:
+        name = INJECTIONS[injection]
+        flop = re.compile(r"(\\" + re.escape(name) + r"\S*\s*\((?:(?!\);).)*?\.QN\()([^()]*?)(\)(?:(?!\);).)*?\.D\()"
+                          r"([^()]*?)(\))", re.S)
+        found = flop.search(text)
+        if not found:
+            raise CannotRun(f"flop {name} with QN before D not found in {netlist}")
+        output = found.group(2).strip()
+        text = text[:found.start(4)] + "reset_x_hold" + text[found.end(4):]
+        cut = text.rindex("endmodule")
+        text = (text[:cut] + f"wire reset_x_hold;\nINVx1_ASAP7_75t_R reset_x_hold_inv (.A({output} ), "
+                f".Y(reset_x_hold));\n" + text[cut:])
+        print(f"injected: {name} flop fed from its own output")
+    copy = os.path.join(work, "otaru_sim.v")
+    with open(copy, "w") as handle:
         handle.write(text)
-    print(f"injected: reset of {injection.replace('-', '_')} removed from a copy of rtl/{name}")
-    return [os.path.abspath(os.path.join(copy_dir, os.path.basename(path))) for path in files]
+    return os.path.abspath(copy)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset check of the control outputs")
     parser.add_argument("work", nargs="?", default=f"build/checks/{KEY}")
+    parser.add_argument("--netlist", default="build/otaru/views/otaru.v")
     parser.add_argument("--inject", choices=sorted(INJECTIONS))
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
-    files = rtl_files(args.work, args.inject)
-    files += [os.path.abspath(path) for path in sorted(glob.glob("tb/macros/*.sv"))]
-    files += [os.path.abspath(path) for path in sorted(glob.glob("tb/cells/*.sv"))]
+    stdcell = os.path.join(PLATFORM, "verilog", "stdcell")
+    files = [os.path.abspath(f"tb/macros/{name}.sv") for name in MACRO_MODELS]
+    files += [os.path.join(stdcell, name) for name in CELL_MODELS]
+    files.append(netlist_copy(args.work, args.netlist, args.inject))
     files += [os.path.abspath("checks/reset_x_gate.sv"), os.path.abspath("checks/reset_x_tb.sv")]
     for path in files:
         if not os.path.exists(path):
@@ -132,21 +142,25 @@ def main():
     print(f"reset ends at {int(reset_end['core_end_ps'])} ps (clk_core), "
           f"{int(reset_end['fab_end_ps'])} ps (clk_fab)")
     print(f"{'clock':<9} {'port':<12} {'samples':>7} {'unknown':>7}")
-    misses = 0
     for clock, name, samples, count in ports:
         print(f"{clock:<9} {name:<12} {samples:>7} {count:>7}")
         if samples < CHECK_CYCLES:
             raise CannotRun(f"{name} sampled only {samples} times")
-        misses += count
     if total == 0 or unknown != total:
         raise CannotRun(f"only {unknown} of {total} clock gates started unknown")
 
-    bad_ports = sum(1 for port in ports if port[3])
-    figure = (f"{len(ports)} control ports, {CHECK_CYCLES} cycles after reset, "
+    control = [port for port in ports if port[1] not in TEST_PORTS]
+    tests = [port for port in ports if port[1] in TEST_PORTS]
+    if len(tests) != len(TEST_PORTS):
+        raise CannotRun(f"test ports missing from {log_path}")
+    misses = sum(port[3] for port in control)
+    bad_ports = sum(1 for port in control if port[3])
+    test_note = ", ".join(f"test output {port[1]} unknown in {port[3]} of {port[2]} samples" for port in tests)
+    figure = (f"{len(control)} control ports, {CHECK_CYCLES} cycles after reset, "
               f"{total} gates from X, {misses} unknown samples")
     if bad_ports:
-        finish(False, figure + f" on {bad_ports} ports")
-    finish(True, figure)
+        finish(False, f"{figure} on {bad_ports} ports ({test_note})")
+    finish(True, f"{figure} ({test_note})")
 
 
 if __name__ == "__main__":

@@ -71,7 +71,11 @@ module reset_x_tb;
 
   otaru u_dut (.*);
 
-  bind ICGx1_ASAP7_75t_R reset_x_gate u_reset_x_gate ();
+  bind ICGx1_ASAP7_75t_R reset_x_ICGx1_ASAP7_75t_R u_reset_x_gate ();
+  bind ICGx2_ASAP7_75t_R reset_x_ICGx2_ASAP7_75t_R u_reset_x_gate ();
+  bind ICGx3_ASAP7_75t_R reset_x_ICGx3_ASAP7_75t_R u_reset_x_gate ();
+  bind ICGx4_ASAP7_75t_R reset_x_ICGx4_ASAP7_75t_R u_reset_x_gate ();
+  bind ICGx5_ASAP7_75t_R reset_x_ICGx5_ASAP7_75t_R u_reset_x_gate ();
 
   // ================================================================
   // Control outputs

@@ -15,10 +15,10 @@ import time
 CHECKS = [
     ("scan_shift", ["scan_shift"], ["checks/scan_shift.py", "{work}", "--netlist", "{netlist}"],
      ["swap", "scan-enable"]),
-    ("reset_x", ["reset_x"], ["checks/reset_x.py", "{work}"],
+    ("reset_x", ["reset_x"], ["checks/reset_x.py", "{work}", "--netlist", "{netlist}"],
      ["write-valid", "queue-count"]),
-    ("sram_idle", ["sram_idle"], ["checks/sram_idle.py", "{work}"],
-     ["frame-enable"]),
+    ("sram_idle", ["sram_idle"], ["checks/sram_idle.py", "{work}", "--netlist", "{netlist}"],
+     ["frame-enable", "update-bit"]),
     ("power", ["idle_power", "partial_power"],
      ["checks/power.py", "{work}", "--netlist", "{netlist}", "--spef", "{spef}"],
      [("idle-toggle", ["idle_power"]), ("partial-toggle", ["partial_power"])]),

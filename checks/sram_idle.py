@@ -4,10 +4,8 @@
 # ----------------------------------------------------------------
 
 import argparse
-import glob
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
@@ -18,11 +16,24 @@ MIN_IDLE_CYCLES = 3900
 PERIOD_NS = "0.952"
 ACCESS_TESTS = ["workload", "heap"]
 
-# Bad inputs: one macro enable held high in a copy of the RTL
+PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+CELL_MODELS = ["asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+               "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
+               "asap7sc7p5t_SEQ_RVT_TT_220101.v", "empty.v"]
+MACRO_MODELS = ["fakeram7_256x256", "fakeram_256x64", "fakeram7_2048x39", "fakeram_32x46",
+                "fakeram7_64x28"]
+
+# Bad inputs of the netlist: one macro enable tied high, and one bit of the
+# update stream tied low, which fails the bench and so must fail the check
 INJECTIONS = {
-    "frame-enable": ("frame_pool.sv", "assign low_ce  = write_low | read_low;",
-                     "assign low_ce  = write_low | read_low | (frame == 1);"),
+    "frame-enable": "u_frame_pool.g_frame[1].u_low.u_macro",
+    "update-bit":   "idx_tdata[5]",
 }
+
+# The workload's page throughput goal is judged by the bench and listed
+# apart; a run whose only failed check is that goal keeps its counts.
+BENCH_MISS = re.compile(r"^BENCH FAIL cycle \d+: (.*)$")
+THROUGHPUT_MISS = re.compile(r"^page_cycles (\d+) exceeds 512$")
 
 LINE = re.compile(r"^SRAM (\S+) enables=(\d+) window=(\d+) writes=(\d+) reads=(\d+) unknown=(\d+) "
                   r"unwritten=(\d+) repeats=(\d+)$")
@@ -52,31 +63,33 @@ def simulator_command():
     return command.split()
 
 
-def rtl_files(work, injection):
-    files = sorted(glob.glob("rtl/*.sv"))
-    if "rtl/otaru_pkg.sv" not in files:
-        raise CannotRun("missing rtl/otaru_pkg.sv")
-    files.remove("rtl/otaru_pkg.sv")
-    files.insert(0, "rtl/otaru_pkg.sv")
-    if not injection:
-        return [os.path.abspath(path) for path in files]
-
-    # Broken copy of the RTL in the work folder
-    name, old, new = INJECTIONS[injection]
-    copy_dir = os.path.join(work, "rtl")
-    shutil.rmtree(copy_dir, ignore_errors=True)
-    os.makedirs(copy_dir)
-    for path in files:
-        shutil.copy(path, copy_dir)
-    target = os.path.join(copy_dir, name)
-    with open(target) as handle:
+def netlist_copy(work, netlist, injection):
+    """The routed netlist with one threshold voltage, since the kit models RVT only."""
+    if not os.path.exists(netlist):
+        raise CannotRun(f"missing netlist {netlist}")
+    with open(netlist) as handle:
         text = handle.read()
-    if text.count(old) != 1:
-        raise CannotRun(f"enable line for {injection} not found in {name}")
-    with open(target, "w") as handle:
-        handle.write(text.replace(old, new))
-    print(f"injected: {new.strip()} in a copy of rtl/{name}")
-    return [os.path.abspath(os.path.join(copy_dir, os.path.basename(path))) for path in files]
+    text = re.sub(r"_ASAP7_75t_L\b", "_ASAP7_75t_R", text)
+    if injection == "update-bit":
+        port = INJECTIONS[injection]
+        driver = f".Y({port}))"
+        if text.count(driver) != 1 or "endmodule" not in text:
+            raise CannotRun(f"driver of {port} not found in {netlist}")
+        text = text.replace(driver, ".Y())")
+        cut = text.rindex("endmodule")
+        text = text[:cut] + f"assign {port} = 1'b0;\n" + text[cut:]
+        print(f"injected: {port} tied low")
+    elif injection:
+        instance = INJECTIONS[injection]
+        pattern = re.compile(r"(\\" + re.escape(instance) + r"\s*\(.*?\.ce_in\()([^()]*?)(\))", re.S)
+        text, count = pattern.subn(r"\g<1>1'b1\g<3>", text, count=1)
+        if count != 1:
+            raise CannotRun(f"ce_in of {instance} not found in {netlist}")
+        print(f"injected: ce_in of {instance} tied high")
+    copy = os.path.join(work, "otaru_sim.v")
+    with open(copy, "w") as handle:
+        handle.write(text)
+    return os.path.abspath(copy)
 
 
 def run_test(work, test, seed):
@@ -94,11 +107,15 @@ def run_test(work, test, seed):
     macros = {}
     window = None
     bench_passed = False
+    misses = []
     with open(log_path) as handle:
         for line in handle:
             line = line.rstrip("\n")
             if line == "BENCH PASS":
                 bench_passed = True
+            found = BENCH_MISS.match(line)
+            if found:
+                misses.append(found.group(1))
             found = LINE.match(line)
             if found:
                 path = found.group(1).replace("sram_idle_top.u_tb.dut.", "")
@@ -111,20 +128,27 @@ def run_test(work, test, seed):
         raise CannotRun(f"{test} run left no counts (exit {result.returncode}), see {log_path}")
     print(f"{test}: {len(macros)} macros, exit {result.returncode}, "
           f"bench {'passed' if bench_passed else 'FAILED'}, {time.time() - started:.1f} s")
-    return macros, window, bench_passed and result.returncode == 0
+    trusted = bench_passed and result.returncode == 0
+    throughput = [found.group(1) for found in map(THROUGHPUT_MISS.match, misses) if found]
+    if not bench_passed and misses and len(throughput) == len(misses):
+        print(f"{test}: page_cycles {throughput[0]}, the listed throughput miss; its counts are kept")
+        trusted = True
+    return macros, window, trusted, misses
 
 
 def main():
     parser = argparse.ArgumentParser(description="SRAM enables in idle and without an access")
     parser.add_argument("work", nargs="?", default=f"build/checks/{KEY}")
+    parser.add_argument("--netlist", default="build/otaru/views/otaru.v")
     parser.add_argument("--inject", choices=sorted(INJECTIONS))
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
-    files = rtl_files(args.work, args.inject)
-    files += [os.path.abspath(path) for path in sorted(glob.glob("tb/macros/*.sv"))]
-    files += [os.path.abspath(path) for path in sorted(glob.glob("tb/cells/*.sv"))]
+    stdcell = os.path.join(PLATFORM, "verilog", "stdcell")
+    files = [os.path.abspath(f"tb/macros/{name}.sv") for name in MACRO_MODELS]
+    files += [os.path.join(stdcell, name) for name in CELL_MODELS]
+    files.append(netlist_copy(args.work, args.netlist, args.inject))
     if not os.path.exists("tb/bench.f"):
         raise CannotRun("missing tb/bench.f")
     with open("tb/bench.f") as handle:
@@ -138,7 +162,7 @@ def main():
         handle.write("\n".join(files) + "\n")
 
     # Idle: no enable from the last port transfer to the end of the run
-    idle, window, idle_ran = run_test(args.work, "idle", args.seed)
+    idle, window, idle_ran, failed = run_test(args.work, "idle", args.seed)
     reset_end, last_transfer, end = window
     idle_cycles = end - last_transfer
     print(f"idle window: clk_core cycles {last_transfer + 1} to {end} ({idle_cycles} cycles), "
@@ -155,8 +179,9 @@ def main():
     totals = {}
     runs_passed = idle_ran
     for test in ACCESS_TESTS:
-        counts_by_macro, _, test_ran = run_test(args.work, test, args.seed)
+        counts_by_macro, _, test_ran, misses = run_test(args.work, test, args.seed)
         runs_passed = runs_passed and test_ran
+        failed += [] if test_ran else misses
         for path, counts in counts_by_macro.items():
             totals[path] = [sum(pair) for pair in zip(totals.get(path, [0] * 7), counts)]
     print(f"{' + '.join(ACCESS_TESTS)}:")
@@ -180,7 +205,9 @@ def main():
     if idle_misses or access_misses:
         finish(False, figure)
     if not runs_passed:
-        raise CannotRun("a bench run failed or exited with an error, so its counts are not trusted")
+        if failed:
+            finish(False, f"a bench run failed ({failed[0]}), so its counts are not trusted")
+        raise CannotRun("a bench run exited with an error, so its counts are not trusted")
     if idle_cycles < MIN_IDLE_CYCLES:
         raise CannotRun(f"idle window of {idle_cycles} cycles is shorter than {MIN_IDLE_CYCLES}")
     finish(True, figure)
