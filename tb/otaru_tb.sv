@@ -710,7 +710,8 @@ module otaru_tb;
   victim_entry last_entries [$];
 
   function automatic void build_victim(int segment, int count, int min_length, int max_length, int map_percent,
-                                       word_t keys [$] = {}, int force_live = 0, int corrupt_index = -1);
+                                       word_t keys [$] = {}, int force_live = 0, int corrupt_index = -1,
+                                       int hint = -1);
     record records [$];
     bit map_bits [$];
     bit corrupt [$];
@@ -720,8 +721,12 @@ module otaru_tb;
     int units;
     units = 0;
     for (int index = 0; index < count; index++) begin
-      rec = random_record(index < keys.size() ? keys[index] : new_key(), $urandom_range(3),
-                          $urandom_range(max_length, min_length));
+      if (hint < 0)
+        rec = random_record(index < keys.size() ? keys[index] : new_key(), $urandom_range(3),
+                            $urandom_range(max_length, min_length));
+      else
+        rec = random_record(index < keys.size() ? keys[index] : new_key(), hint,
+                            $urandom_range(max_length, min_length));
       rec.sequence_number = $urandom();
       records.push_back(rec);
       map_bits.push_back(($urandom_range(99) < map_percent) || index < force_live || index == corrupt_index);
@@ -1113,6 +1118,11 @@ module otaru_tb;
   task automatic test_limit();
     word_t keys [$];
     int plateau;
+    packet item;
+    packet frame_puts [$];
+    int accepted;
+    int record_words;
+    int capacity;
     start_run();
     configure(8);
 
@@ -1144,6 +1154,31 @@ module otaru_tb;
     wait_cycles(8000);
     if (s_put_tready !== 1'b0)
       fail("put_tready still high after 8000 cycles with page_tready low");
+    page_hold = 0;
+    wait_sent();
+
+    // Frames exhausted by one head
+    // After the flush no head holds a frame, so head 1 alone must fill all
+    // NUM_HEADS + 1 of them, the first to its first seal point, before put_ stalls.
+    // Two records of slack cover the record in progress and beats held in ingress.
+    drain();
+    page_hold = 1;
+    for (int index = 0; index < 28; index++) begin
+      item = put(new_key(), 1, 3000);
+      frame_puts.push_back(item);
+      send(item);
+    end
+    wait_cycles(8000);
+    accepted = 0;
+    foreach (frame_puts[index])
+      accepted += (frame_puts[index].accept_cycle >= 0);
+    record_words = frame_puts[0].rec.value_words() + 3;
+    capacity = first_seal_words(1, num_heads) + num_heads * RECORD_WORDS;
+    note($sformatf("one head with page_tready low: %0d records of %0d words taken, frames hold %0d words",
+                   accepted, record_words, capacity));
+    if (accepted * record_words < capacity - 2 * record_words)
+      fail($sformatf("put_ stalled after %0d records of %0d words, %0d words of frames were free",
+                     accepted, record_words, capacity));
     page_hold = 0;
     wait_sent();
 
@@ -1342,11 +1377,13 @@ module otaru_tb;
     wait_sent();
     wait_readbacks();
 
-    // Victims, one error each, in score order
+    // Victims, one error each, in score order. The CRC victim's records all
+    // go to head 1, so the cancelled copy shares a page of 32 slots with live
+    // records and its dead bit is checked in both halves of the slot table.
     for (int index = 0; index < 8; index++) begin
       segments.push_back(4100 + index);
       seals.push_back(TIMESTAMP - 120 + index * 10);
-      build_victim(4100 + index, 96, 8, 200, 90, no_keys, 0, index == 0 ? 37 : -1);
+      build_victim(4100 + index, 96, 8, 200, 90, no_keys, 0, index == 0 ? 37 : -1, index == 0 ? 1 : -1);
       if (index == 0)
         entry = last_entries[37];
       units.push_back(victim_units[4100 + index]);
@@ -1497,7 +1534,11 @@ module otaru_tb;
     units[1] = 20000;
     units[2] = 300;
     load_and_expect(segments, units, seals, 0);
-    send(release_packet(segments[1], 5000));
+
+    // Three releases of one segment in a row
+    send(release_packet(segments[1], 2000));
+    send(release_packet(segments[1], 2000));
+    send(release_packet(segments[1], 1000));
     send(release_packet(segments[2], 500));
     units[1] = 15000;
     units[2] = 0;
