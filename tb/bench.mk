@@ -23,3 +23,37 @@ bench: $(BENCH_DIR)/otaru_tb
 	done
 
 .PHONY: bench
+
+# ================================================================
+# Page throughput across seeds
+# ================================================================
+
+# The workload run at seeds 1 to 10, and a build with a probe that sorts
+# the cycles of the throughput window by why each stream moved no beat
+PAGE_SEEDS     := 1 2 3 4 5 6 7 8 9 10
+PAGE_PROBE_DIR := build/page_probe
+
+page-cycles-seeds: $(BENCH_DIR)/otaru_tb
+	@set -e; worst=0; for seed in $(PAGE_SEEDS); do \
+	  $(BENCH_DIR)/otaru_tb +test=workload +period_ns=0.952 +seed=$$seed > $(BENCH_DIR)/workload_$$seed.log || true; \
+	  figure=$$(sed -n 's/^FIGURE page_cycles //p' $(BENCH_DIR)/workload_$$seed.log); \
+	  test -n "$$figure" || { echo "seed $$seed: no page_cycles figure"; exit 1; }; \
+	  echo "seed $$seed: page_cycles $$figure"; \
+	  if [ $$figure -gt $$worst ]; then worst=$$figure; fi; \
+	done; echo "worst page_cycles $$worst (at most 512)"; test $$worst -le 512
+
+$(PAGE_PROBE_DIR)/otaru_tb: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/bench.f tb/page_probe.sv
+	mkdir -p $(PAGE_PROBE_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module otaru_tb -Mdir $(PAGE_PROBE_DIR)/obj -o ../otaru_tb \
+	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/page_probe.sv
+
+PAGE_PROBE_SEED ?= 2
+
+page-probe: $(PAGE_PROBE_DIR)/otaru_tb
+	$(PAGE_PROBE_DIR)/otaru_tb +test=workload +period_ns=0.952 +seed=$(PAGE_PROBE_SEED) \
+	  > $(PAGE_PROBE_DIR)/workload_$(PAGE_PROBE_SEED).log || true
+	@grep "^FIGURE page_cycles\|^PROBE" $(PAGE_PROBE_DIR)/workload_$(PAGE_PROBE_SEED).log \
+	  | sed 's/^PROBE //' | grep . || { echo "page-probe: no probe lines"; exit 1; }
+
+.PHONY: page-cycles-seeds page-probe
