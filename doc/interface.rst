@@ -414,8 +414,13 @@ busy, or while a victim error waits for its answer.
 A page takes 512 cycles on ``page_``, and the next page's first beat
 follows the last beat of the previous one without a gap when a sealed
 page is ready. With host puts at line rate across all heads and
-relocation at full rate, page egress never waits for a page, so the
-mean spacing of first beats is 512 cycles.
+relocation at full rate, the mean spacing of first beats is 512 cycles
+while a sealed page is ready each time egress finishes one. A head that
+seals waits for a frame until egress has read beat 255 of the page
+before, and both streams stop while their next records go to waiting
+heads, so some record mixes leave egress idle. The workload run gives
+512 cycles at seed 1 and up to 519 at seeds 2 to 10, which is an open
+miss of the throughput goal.
 
 4.8 AXI4 use
 ------------
@@ -567,12 +572,15 @@ C10  Resets from a random start gatesim,   The sign-off command's gatesim runs e
      state                      reset_x    run on the synthesized and the final netlist from
                                            three random starts and from all ones, so the
                                            start reset (both pins, 46.4 ns) clears a random
-                                           state. checks/reset_x.py simulates the RTL in four
-                                           states with both pins unknown, then low for 32
-                                           clk_fab and 32 clk_core cycles, and every
-                                           clock-gate latch unknown until its first edge. The
-                                           21 control outputs must be known in each of the
-                                           400 cycles after the reset ends.
+                                           state. checks/reset_x.py simulates the final
+                                           netlist in four states with both pins unknown,
+                                           then low for 32 clk_fab and 32 clk_core cycles,
+                                           every flop unknown and every clock-gate latch
+                                           unknown until its first edge. The 20 control
+                                           outputs must be known in each of the 400 cycles
+                                           after the reset ends. scan_out, which carries the
+                                           last flop of each chain, stays unknown in
+                                           functional mode and is reported only.
 C11  Minimum length from a      reset,     These three runs start with both pins low for
      random start               fabreset,  minimum_reset() and release them in one instant,
                                 crossing   0.2 clk_core period after the next clk_core edge
