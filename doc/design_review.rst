@@ -33,9 +33,17 @@ R2   Four 4 KiB records need 16,432 bytes, so high   A record continues into its
 R3   Two records share a granule and the host high   The bit means a live record may start        race (shared granule)
      clears it for one                               there; the index's old-location match stays
 R4   Heads fed in turn seal together and      high   Low macro handed over after beat 255, first  workload
-     egress idles (880 cycles a page)                page of head h sealed at 2040(h+1)/N words   (page_cycles)
+     egress idles (880 cycles a page)                page of head h sealed at 2040(h+1)/N words   (page_cycles),
+                                                                                                  page-cycles-seeds
 R5   1 KiB live units wrap for small records  high   Live count in 64-byte units, 23 bits         race (unit counts)
 ==== ======================================== ====== ============================================ =====================
+
+R4 holds for puts in turn, but random mixes still leave egress idle at
+times. A head that seals waits up to 256 cycles for a low macro, and the
+put and relocation streams both stop when their next records go to
+waiting heads. The workload gives 512 cycles at seed 1 and 513 to 519 at
+seeds 2 to 10, so the row's throughput goal is an open miss
+(runs/page_cycles_seeds.rst).
 
 2 Limits, errors and mode changes
 =================================

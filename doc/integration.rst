@@ -316,7 +316,10 @@ domain, which takes 6 cycles of the slower clock, with margin for the FIFO
 pointer synchronizers (doc/spec.rst section 5). In test mode (scan_mode 1)
 the registered copies are held inactive. The reset cases that the
 testbench covers, and those still open, are listed in doc/interface.rst
-section 5.4.
+section 5.4. checks/reset_x.py simulates the final netlist in four states
+from an unknown start, with every flop and clock-gate latch unknown, and
+the 20 control outputs are known in each of the 400 cycles after both
+resets end.
 
 7 Scan
 ======
@@ -329,7 +332,10 @@ and the second stage of each synchronizer follows its first stage
 directly. The flops of the two reset synchronizers have an asynchronous
 clear, which no scan flop of the kit has, so they stay off the chains.
 Each scan flop passes its inverted output on, so a chain of odd length
-inverts.
+inverts. scan_out carries the last flop of each chain in every mode, and
+that flop need not be reset, so scan_out is unknown after reset in
+functional mode until the chain's last flop is written. The top should not
+use it outside shift.
 
 The scan ports are listed below.
 
@@ -514,4 +520,7 @@ V0 of hold22288                    crossed by router M1 on two sides,
                                    a risk of V0.M1.AUX.3 outside the
                                    sampled windows (checks/v0_listed.txt)
 Open reset cases                   doc/interface.rst section 5.4
+Page throughput                    512 cycles at seed 1 of the workload, 513
+                                   to 519 at seeds 2 to 10, an open miss
+                                   (runs/page_cycles_seeds.rst)
 ================================== ====================================================
