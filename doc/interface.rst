@@ -625,12 +625,13 @@ C14  Each cycle of the write    fabreset,  The first write burst of a write-back
                                            drain state so that the next window load issued
                                            no burst. The RTL clears the drain in that case
                                            now, and both runs fail on the RTL before it.
-C15  Release in each phase of   open       Each pin edge is placed 0.2 or 0.3 period after an
-     the other clock (reset                edge of one clock, and the periods keep a ratio of
-     carried across)                       3 to 2 with a phase that the seed fixes, so a
-                                           release meets the other clock at three phases at
-                                           most. It is left open, because more phases need
-                                           runs with other seeds or edges placed at other
-                                           fractions of the period, and the sign-off runs
-                                           pass no seed.
+C15  Release in each phase of   reset,     Each pin edge is placed 0.2 or 0.3 period after an
+     the other clock (reset     fabreset,  edge of one clock, and the periods keep a ratio of
+     carried across)            crossing   3 to 2, so a release meets the other clock at
+                                at seeds   three phases 476 ps apart for each seed. The seed
+                                1 to 97    shifts clk_fab against clk_core by 13.1 ps, 1.26
+                                           ns over seeds 1 to 97, so ``make reset-phases``
+                                           releases each reset at phases across the whole
+                                           period of the other clock in steps of 13.1 ps.
+                                           Its 291 runs of the bench of bdaec21 passed.
 ==== ========================== ========== ==================================================

@@ -57,3 +57,28 @@ page-probe: $(PAGE_PROBE_DIR)/otaru_tb
 	  | sed 's/^PROBE //' | grep . || { echo "page-probe: no probe lines"; exit 1; }
 
 .PHONY: page-cycles-seeds page-probe
+
+# ================================================================
+# Reset release across clock phases
+# ================================================================
+
+# The seed sets the phase of clk_fab against clk_core in steps of 13.1 ps
+# over 97 seeds, so these runs release each reset at phases across the
+# whole period of the other clock
+PHASE_SEEDS := $(shell seq 1 97)
+PHASE_TESTS := reset fabreset crossing
+PHASE_DIR   := build/bench_phases
+PHASE_JOBS  ?= 4
+
+reset-phases: $(BENCH_DIR)/otaru_tb
+	@rm -rf $(PHASE_DIR); mkdir -p $(PHASE_DIR)
+	@for test in $(PHASE_TESTS); do for seed in $(PHASE_SEEDS); do echo $$test $$seed; done; done \
+	  | xargs -P $(PHASE_JOBS) -n 2 sh -c '$(BENCH_DIR)/otaru_tb +test=$$0 +period_ns=0.952 +seed=$$1 \
+	      > $(PHASE_DIR)/$$0_$$1.log 2>&1; grep -v "^- " $(PHASE_DIR)/$$0_$$1.log | tail -n 1 | grep -qx "BENCH PASS" \
+	      || echo "$$0 seed $$1 failed"' | tee $(PHASE_DIR)/failures.txt
+	@runs=$$(ls $(PHASE_DIR) | grep -c '\.log$$'); failed=$$(wc -l < $(PHASE_DIR)/failures.txt); \
+	  expected=$$(( $(words $(PHASE_TESTS)) * $(words $(PHASE_SEEDS)) )); \
+	  echo "reset-phases: $$runs of $$expected runs, $$failed failed"; \
+	  test $$failed -eq 0 -a $$runs -eq $$expected
+
+.PHONY: reset-phases
