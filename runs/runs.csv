@@ -46,3 +46,4 @@ synth_heads_3,3f5dfa8,synth,-271,,,,,54211
 synth_heads_4,3f5dfa8,synth,-310,,,,,61142
 eco_heap_row,f687db4,eco,26.1,0.0,10.9,194,0,58687
 signoff_heap_row,08e2d06,signoff,30.1,0,11.9,,,58687
+release_1_0,bdaec21,signoff,30.1,0,11.9,,,58687
