@@ -88,4 +88,6 @@ Synthesized cells           about 80,000         76,880
 - scan_out is unknown after reset in functional mode (reset_x reports it).
 - DRC ran on 188 of 936 windows, and the V0 cut of hold22288 is at risk
   (checks/v0_listed.txt).
-- CI (``bash .ci/run``) was not run by hand on bdaec21.
+- CI (``bash .ci/run``) was not run on bdaec21 itself. A clean clone of
+  ec4fd43, which adds only records, docs and two make targets of the
+  bench, passed 15 of 15 with an empty HOME.
