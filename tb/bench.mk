@@ -173,3 +173,51 @@ reset-phases: $(BENCH_DIR)/otaru_tb
 	  test $$failed -eq 0 -a $$runs -eq $$expected
 
 .PHONY: reset-phases
+
+# ================================================================
+# Older-page slot table writes against the pool's high macros
+# ================================================================
+
+# tb/pool_select_check.sv, bound into the frame pool, fails a run in which a
+# head writes its older page's slot table while the pool names a high macro
+# of the head's current page. The bench's runs must all pass and together
+# test the condition at least once. The bad build takes its frame pool from
+# tests/cases/pool_select_check/stale_high.sed, which keeps the high macro
+# named across a low grant, and must fail with the check's message.
+POOL_CHECK_DIR  := build/pool_select_check
+POOL_CHECK_BAD  := tests/cases/pool_select_check/stale_high.sed
+
+$(POOL_CHECK_DIR)/good/otaru_tb: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(BENCH_INCLUDES) tb/bench.f tb/pool_select_check.sv
+	mkdir -p $(@D)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module otaru_tb -Mdir $(@D)/obj -o ../otaru_tb \
+	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/pool_select_check.sv
+
+$(POOL_CHECK_DIR)/bad/otaru_tb: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(BENCH_INCLUDES) tb/bench.f tb/pool_select_check.sv $(POOL_CHECK_BAD)
+	mkdir -p $(@D)
+	sed -f $(POOL_CHECK_BAD) rtl/frame_pool.sv > $(@D)/frame_pool.sv
+	test $$(diff rtl/frame_pool.sv $(@D)/frame_pool.sv | grep -c '^>') -eq 1 \
+	  || { echo "pool-select-check-bad: the bad rule does not change exactly one line"; exit 1; }
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module otaru_tb -Mdir $(@D)/obj -o ../otaru_tb \
+	  $(filter-out rtl/frame_pool.sv,$(RTL_FILES)) $(@D)/frame_pool.sv $(SIM_MODELS) $(BENCH_FILES) tb/pool_select_check.sv
+
+pool-select-check: $(POOL_CHECK_DIR)/good/otaru_tb
+	@set -e; total=0; for test in $(BENCH_TESTS); do \
+	  $(POOL_CHECK_DIR)/good/otaru_tb +test=$$test +period_ns=0.952 > $(POOL_CHECK_DIR)/good/$$test.log 2>&1 || true; \
+	  grep -v '^- ' $(POOL_CHECK_DIR)/good/$$test.log | grep -x 'BENCH PASS\|BENCH FAIL' | tail -n 1 | grep -qx 'BENCH PASS' \
+	    || { grep -m 3 'BENCH FAIL' $(POOL_CHECK_DIR)/good/$$test.log; echo "pool-select-check: $$test failed"; exit 1; }; \
+	  line=$$(grep '^POOL older-page table writes' $(POOL_CHECK_DIR)/good/$$test.log) \
+	    || { echo "pool-select-check: $$test printed no count"; exit 1; }; \
+	  count=$$(echo "$$line" | sed -n 's/^POOL older-page table writes \([0-9]*\),.*/\1/p'); \
+	  echo "$$test: $$line"; total=$$((total + count)); \
+	done; test $$total -gt 0 || { echo "pool-select-check: no older-page table write in any run"; exit 1; }; \
+	echo "pool-select-check: $$total older-page table writes, none with a high macro held"
+
+pool-select-check-bad: $(POOL_CHECK_DIR)/bad/otaru_tb
+	@$(POOL_CHECK_DIR)/bad/otaru_tb +test=workload +period_ns=0.952 > $(POOL_CHECK_DIR)/bad/workload.log 2>&1 || true
+	@grep -m 1 'pool select check:' $(POOL_CHECK_DIR)/bad/workload.log \
+	  || { echo "pool-select-check-bad: the stale high macro was not reported"; exit 1; }
+	@echo "pool-select-check-bad: the check fails on the bad pool, as it should"
+
+.PHONY: pool-select-check pool-select-check-bad
