@@ -249,7 +249,10 @@ module otaru_tb;
           put_index = 0;
         end
       end
-      if (put_current != null) begin
+      if (put_current != null && put_index == put_current.stall_beat && put_current.stall_cycles > 0) begin
+        put_current.stall_cycles--;
+        put_tvalid = 0;
+      end else if (put_current != null) begin
         put_tvalid = 1;
         put_tdata = put_current.data[put_index];
         put_tkeep = put_current.keep[put_index];
@@ -1025,6 +1028,9 @@ module otaru_tb;
   // Races
   // ----------------------------------------------------------------
 
+  // Cycles for which the race run's last put holds back its value beats
+  localparam int HELD_PUT_CYCLES = 4000;
+
   task automatic test_race();
     word_t keys [$];
     word_t key;
@@ -1128,8 +1134,11 @@ module otaru_tb;
     wait_victim(board.victim_messages + 1);
 
     // A put in flight holds the first hazard entry while idx_ is held. A second put, of the
-    // victim record's key, starts once the window has loaded, and its 4 KiB value still
-    // streams when that record's header is parsed, so the record must be dropped.
+    // victim record's key, starts once the window has loaded. It was meant to reach the
+    // hazard table before that record's header, so that the record is dropped. In a run at
+    // seed 1 the record was relocated, with its update after the put's, which the index
+    // rejects: the header was parsed before the put's key was in the table. This part
+    // shows that ordering, not a drop on a hazard match.
     idx_hold = 1;
     send(put(new_key(), 3, 64));
     wait_sent();
@@ -1142,6 +1151,49 @@ module otaru_tb;
     while (item.accept_cycle < 0)
       @(posedge clk_core);
     idx_hold = 0;
+    wait_done(board.victims_done + 1);
+    drain();
+
+    // A core reset empties the hazard table. With idx_ held, a put takes its
+    // first entry and a put of key K, whose host then holds back its value
+    // beats, its second. Once idx_ is released the first put's update leaves,
+    // and the put of K stays in the table. A victim then holds a live, older
+    // record of K bound for head 0: its header is parsed while the put of K
+    // is in the table, so it must be dropped. Were it relocated, its update
+    // would leave before the held put's, and board.hazard_check fails it.
+    board.finish();
+    reset_pulse(1, 0, minimum_reset());
+    configure(8);
+    key = new_key();
+    records.delete();
+    for (int index = 0; index < 6; index++) begin
+      rec = random_record((index == 1) ? key : new_key(), (index == 1) ? 0 : host_random.range(1, 0), 100);
+      rec.sequence_number = host_random.next();
+      records.push_back(rec);
+    end
+    victim = 4002;
+    build_victim_at(victim, 0, records);
+    segments.delete();
+    units.delete();
+    seals.delete();
+    segments.push_back(victim);
+    units.push_back(victim_units[victim]);
+    seals.push_back(TIMESTAMP - 30);
+    load_and_expect(segments, units, seals, 1);
+    send(write_packet(REG_CONTROL, 3));
+    wait_victim(board.victim_messages + 1);
+    idx_hold = 1;
+    send(put(new_key(), 1, 64));
+    item = put(key, 2, 512);
+    item.stall_beat = 1;
+    item.stall_cycles = HELD_PUT_CYCLES;
+    send(item);
+    while (item.accept_cycle < 0)
+      @(posedge clk_core);
+    wait_cycles(10);
+    idx_hold = 0;
+    wait_cycles(100);
+    send_victim(victim);
     wait_done(board.victims_done + 1);
     drain();
   endtask

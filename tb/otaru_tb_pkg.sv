@@ -208,6 +208,9 @@ package otaru_tb_pkg;
     bit          malformed;
     bit          unknown;
     int          accept_cycle = -1;
+    // The host holds tvalid low for stall_cycles cycles before beat stall_beat
+    int          stall_beat = -1;
+    int          stall_cycles;
   endclass
 
   function automatic beat_t random_beat();
