@@ -143,3 +143,75 @@ cycles in 4001 idle cycles). CI (``bash .ci/run``) was not run by hand
 on this commit.
 
 The release is tagged v1.1 at 1133301.
+
+6 Survivors of the release run, answered after it
+=================================================
+
+The two survivors without an answer were repeated after the release on
+the sign-off's own mutated netlist of 1133301: the bench was rebuilt
+with that run's compile command (mutants/bench0) and mutated.v
+unchanged, but with the bench files of this tree, and each design.json
+run was started with ``+signoff_mutant=N``, and with
+``+signoff_mutant=150`` (no mutant) as the control. The RTL of the tree
+is that of 1133301.
+
+====== ========================================== =================================== ==================
+Mutant Change (mutants/mutants.csv)               Answer                              Kind
+====== ========================================== =================================== ==================
+5      hazard_table.sv:76, bit 1 of               race run, last part (a796876):      bench check; kills
+       ``~release_select`` stuck at 0 in the      fails with mutant 5 at cycle        the sign-off's
+       next valid mask, so entry 1 is never       82,627, "record at 7d100001         mutant
+       valid and a put that takes it does not     relocated while a put of key
+       protect its key                            6a1ca607008bc0de accepted at cycle
+                                                  81513 was in the hazard table";
+                                                  the twelve runs pass with no mutant
+6      victim_heap_level.sv:136,                  checks/heap_push.sby (40445cc)      proof
+       ``!step_full`` stuck at 1 in level 4's
+       vacancy update
+22     clock_gate.sv:12, the frame pool gate's    checks/gate_proof.py (40445cc)      proof
+       test enable inverted
+93     page_egress.sv:207, the unit's gate        checks/gate_proof.py (40445cc)      proof
+       enable stuck at 1
+109    log_head.sv:454, head 0's older-page       make pool-select-check (1baccb9):   bench assertion,
+       slot table select ``3'b100`` written as    in the twelve runs a head writes    not a kill
+       ``3'b110``, which also names the current   its older page's table 36 times,
+       page's high half                           never while the pool names a high
+                                                  macro for it
+====== ========================================== =================================== ==================
+
+Mutant 5 is not what section 2 read: stuck at 0 on that input of the
+AND clears entry 1 every cycle, so the entry is never valid, rather
+than never released. Two checks written from the wrong and from an
+incomplete reading passed with the mutant and were not kept: relocating
+the records of two puts after their updates had left (entry 1 never
+holds a key, so nothing is dropped), and a board check that no put in
+the hazard table at the end of a half is outstanding when the half's
+map lines are written (the held put's head must finish its record
+before its page can be sealed, and the engine waits for that seal
+before it writes the lines, so the hazard wait is not seen). The check
+that kills it needs the put's update to be late: the host holds back
+the put's value beats, so its update cannot be queued, and the
+relocated record's update, on another head, leaves first. In RTL
+simulation the mutant is also caught by the hazard table's own
+assertion: with the change written by hand into a copy of
+rtl/hazard_table.sv, the race run stopped at 2,033 ns on "release of a
+free entry". The sign-off's mutated netlist carries no assertions.
+
+Mutant 109 can change a write only if a head holds a high macro of its
+new page while it writes the older page's table. That write follows the
+remainder of a relocated record that spans the page end, at most 515
+words or 129 beats, so the new page is below beat 256; this is read from
+rtl/log_head.sv, not proved. tb/pool_select_check.sv states the
+condition at the pool's input in an RTL bench build and fails on a bad
+pool that keeps a high macro named across a low grant
+(tests/cases/pool_select_check/stale_high.sed, make
+pool-select-check-bad). 36 tested cycles in twelve runs is a thin
+sample: workload 24, reset 10, fabreset 2, the others none.
+
+A weakness found on the way: the race run's part before the new one
+meant to send a put of a victim record's key into the hazard table
+ahead of that record's header, so that the record is dropped. In a
+verbose run at seed 1 the record (7d0a0088) was relocated, at cycle
+56,898, after the put's update at 56,803: the header came first, and the
+part shows the index rejecting a late relocation instead. Its comment
+now says so; the case was not changed.
