@@ -215,3 +215,16 @@ verbose run at seed 1 the record (7d0a0088) was relocated, at cycle
 56,898, after the put's update at 56,803: the header came first, and the
 part shows the index rejecting a late relocation instead. Its comment
 now says so; the case was not changed.
+
+Sign-off with the new bench
+---------------------------
+
+``make signoff SIGNOFF_JOBS=6 THREADS=8`` on commit a796876 in the working
+tree (the layout of 1133301, unchanged, since only bench files changed)
+ended SIGNOFF PASS with 29 checks passed, from 22:43 to 01:11 UTC
+(gatesim the last, at 8,525 s). Its figures equal the release run's:
+setup +28.9 ps, hold +12.4 ps, 166.79 mW, page_cycles 512 at seed 1. The
+mutants check caught mutant 5 with the race run and now caught 28 of 30
+(all) and 18 of 20 (control); mutants 24 and 26 were set aside by its
+rule and redrawn. The survivors are 6, 22, 93 and 109, each answered in
+the table above.
