@@ -228,3 +228,4 @@ mutants check caught mutant 5 with the race run and now caught 28 of 30
 (all) and 18 of 20 (control); mutants 24 and 26 were set aside by its
 rule and redrawn. The survivors are 6, 22, 93 and 109, each answered in
 the table above.
+The ``make checks`` that the target runs next passed 8 of 8.
