@@ -97,3 +97,13 @@ max = 512
 [[goal]]
 figure = "die_area_um2"
 max = 106000
+
+# Each path alone at one beat a cycle: page throughput with 4 KiB host
+# puts alone, and with a victim of 4 KiB live records relocated alone
+[[goal]]
+figure = "bench_host_page_cycles"
+max = 512
+
+[[goal]]
+figure = "bench_reloc_page_cycles"
+max = 512
