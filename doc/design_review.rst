@@ -111,6 +111,10 @@ S4   Free-segment exhaustion hangs the block  high   Host sends only control pac
                                                      water until NUM_HEADS grants are held
 S5   Slot 31 of page 16383 in segment 8191    high   That page seals after 31 records             not reachable in a
      is the host-put marker                                                                       bench run (listed)
+S6   Relocations that the index rejects stay  medium The host releases every location that        not covered
+     in the live count, so the segment's             leaves its index and the new location of
+     score stays too low                             every relocation update that it rejects
+                                                     (interface 4.2)
 ==== ======================================== ====== ============================================ =====================
 
 5 Model checking

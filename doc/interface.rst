@@ -116,7 +116,9 @@ A put record's length is the value length in bytes, 0 to 4096. The value
 follows in ``ceil(length / 32)`` beats, byte 0 of the value in byte 0 of
 the second beat, and ``put_tlast`` is on the last of them (on the first
 beat for length 0). Value bytes past the length, and bytes whose
-``put_tkeep`` bit is low, are stored as zero. A put record with length
+``put_tkeep`` bit is low, are stored as zero. ``put_tkeep`` applies to
+value beats only, and the fields of a first beat are taken as sent. A put
+record with length
 over 4096 is malformed: it is discarded up to ``put_tlast`` and gets no
 hazard entry, sequence number or update.
 
@@ -224,13 +226,18 @@ Kind  Name               Meaning
 ===== ================== ==============================================
 
 For kinds 0x01 to 0x04 the segment and page fields name the victim page.
+A crc notice names the page in which its record starts, and an order
+notice for a page of another segment gives the victim's segment and that
+page's number.
 
 3 Registers
 ===========
 
 Registers are 64 bits, written by register-write packets and read by
 register-read packets, whose answer is a readback notice. Reads of an
-unlisted register return zero. All reset to zero.
+unlisted register return zero. Bits outside the named fields read as
+zero and are ignored on writes. All registers are zero after a core
+reset.
 
 ====== ============ === ====================================================
 Addr   Name         Acc Fields
@@ -238,15 +245,23 @@ Addr   Name         Acc Fields
 0x00   CONTROL      RW  gc_enable [0]; rebuild [1] (write 1 starts a heap
                         rebuild, reads 0)
 0x01   IDLE_SEAL    RW  idle cycles before an open page is sealed [19:0],
-                        0 disables
+                        0 disables. A head is idle in a cycle in which it
+                        has an open page and no record in progress or
+                        waiting for it, and a record restarts the count
 0x02   TICK         RW  clk_core cycles per timestamp tick [23:0], 0 stops
 0x03   MAP_BASE     RW  byte address of the full validity map [39:14]
 0x04   SEQUENCE     RW  sequence number of the next put [31:0]
 0x05   REBUILD      RW  timestamp ticks between automatic rebuilds [15:0],
-                        0 disables
-0x06   TIME         RW  timestamp [15:0]; it skips 0, and writing 0 gives 1
+                        0 disables. REBUILD x TICK must be more than
+                        40,000 cycles, the longest rebuild
+0x06   TIME         RW  timestamp [15:0]. It is 0 after a core reset until
+                        written or first ticked, then skips 0, and
+                        writing 0 gives 1. The host writes it before the
+                        first put record
 0x10   STATUS       RO  grants held [3:0], heap entries [15:8], victim
-                        busy [16], victim segment [44:32]
+                        busy [16], victim segment [44:32], which keeps
+                        the last victim's segment while victim busy is 0
+                        (0 after a core reset)
 0x11   COUNTERS     RO  unknown [15:0], malformed [31:16], grant overflow
                         [47:32], each saturating
 0x12   VICTIM       RO  pages processed [14:0], victim error notices
@@ -292,7 +307,10 @@ adds ``ceil(footprint / 64)`` units to its segment when its update is
 queued, and a release packet subtracts its units, saturating at zero. A
 head opening a segment sets its entry to zero. A head leaving a segment
 stamps it with the timestamp. A segment-load packet writes an entry, so
-that the host can restore the table after a reset.
+that the host can restore the table after a reset. The host sends a
+release for every location that leaves its index, and for the new
+location of every relocation update that it rejects. Otherwise those
+units stay in the segment's live count, and its score stays too low.
 
 4.3 Victim selection
 --------------------
@@ -345,26 +363,36 @@ engine finishes when it has taken that many.
 
 The first page of each half-segment (pages 0 to 8191, 8192 to 16383)
 waits while the engine reads that half's 512 lines of the validity map
-(16 KiB at ``MAP_BASE + ((segment * 2 + half) * 16 KiB)``). A record is
+(16 KiB at ``MAP_BASE + ((segment * 2 + half) * 16 KiB)``, which wraps at
+2^40). A record is
 live when its first granule's bit is set (granule = byte offset in the
 half / 1024, which is bit ``granule mod 256`` of line ``granule / 256``),
 its key matches no hazard entry when its header is parsed, its trailer's
 dead bit is clear, and its CRC is correct. Live records go to head
 ``hint mod NUM_HEADS`` with their header unchanged, and each sends an
 update with its victim location as old location. A record whose bit is
-set and whose CRC fails is cancelled in its new page (slot marked dead,
-no update, no units), and a crc notice follows. A record whose dead bit is
-set is dropped without a notice. Skip (below) after a crc notice drops
-that record only.
+set, whose key matches no hazard entry and whose CRC fails is cancelled
+in its new page (slot marked dead, no update, no units), and a crc notice
+follows. A record whose trailer's dead bit is set leaves a cancelled copy
+(slot and trailer dead, no update, no units) and no notice. Skip (below)
+after a crc notice drops that record only.
 
 A victim error (crc, truncated, order, framing, axi) stops ``vic_`` until
-a victim-answer packet. Skip (abort 0) goes on with the next record
+a victim-answer packet. ``vic_`` may take further beats before it stops,
+and nothing after the error is relocated before the answer. Skip (abort 0) goes on with the next record
 after a crc error, and with the next page after any other error. A
 record that starts in the missing part of a truncated page and continues
 into the next page cannot be found, so that page is parsed from word 0.
-Abort
-(abort 1) ends the victim without a victim-done message, and the segment
-stays sealed.
+Abort (abort 1) ends the victim without a victim-done message, and the
+segment stays sealed. After an abort the block takes the rest of the
+current page up to its ``tlast`` and drops it. The copies of the records
+of a page with a framing error may be kept or cancelled, and a cancelled
+copy sends no update. A record cut by a truncated page or an abort
+leaves no copy or a cancelled one, and sends no update.
+
+A victim-end packet of 0 pages gives victim done at once. A half of
+which no page is sent has no window exchange, so its map lines keep
+their bits.
 
 When a half is finished, which is at the first record of the next half
 or after the last page, the engine first waits until every put whose key
@@ -395,7 +423,8 @@ location. With that rule a newer put always wins:
 Order between a host update and a relocation update queued in the same
 cycle is host first. Order between updates and notices is free, except
 that a victim message follows every update queued before it, and victim
-done follows every update of its victim's records. The host command path
+done follows every update of its victim's records. Readback notices
+leave in the order of their reads. The host command path
 applies every update received before a victim message, and sets its bit
 in the validity map, before the victim's first page is sent on ``vic_``.
 
@@ -405,8 +434,9 @@ in the validity map, before the victim's first page is sent on ``vic_``.
 ``idx_tready`` low fills the update queue, then stalls the heads at the
 last beat of their next record, then ``put_`` and ``vic_``.
 ``page_tready`` low stops page egress, then the heads as frame macros run out.
-``vic_tready`` is low while a window loads, while the record's head is
-busy, or while a victim error waits for its answer.
+While a window loads or the record's head is busy, ``vic_tready`` falls
+once the relocator's four-beat buffer is full. It is low while a victim
+error waits for its answer.
 
 4.7 Throughput
 --------------
@@ -464,7 +494,10 @@ cycles), during which ``put_tready`` stays low.
 
 A core reset alone also resets the clk_fab side's queues: write bursts
 already issued complete with ``axi_wstrb`` zero, and read data already
-requested is taken and discarded.
+requested is taken and discarded. A W beat presented from the fourth
+clk_fab edge after ``core_rst_n`` falls carries ``axi_wstrb`` zero, and a
+beat presented before keeps its strobes until it is taken, as AXI4
+requires.
 
 5.2 AXI4 reset
 --------------
@@ -613,7 +646,7 @@ C13  Each cycle of the read     fabreset;  The AXI4 reset falls 0 to 7 clk_fab c
                                            resets at 11 (4203).
 C14  Each cycle of the write    fabreset,  The first write burst of a write-back is accepted
      responses crossing to      crossing,  on a clk_fab edge, its response 19 cycles later,
-     clk_core (response FIFO)   crossing_  and the response is taken on clk_core in the
+     clk_core (response FIFO)   crossing\_ and the response is taken on clk_core in the
                                 stall      twentieth. fabreset drops the AXI4 pin 0.3 period
                                            after each clk_fab edge 0 to 24 counted from the
                                            burst (25 victims), besides the samples at 0, 37,
