@@ -277,9 +277,10 @@ Addr   Name         Acc Fields
 A put record goes to head ``hint mod NUM_HEADS``. The head places the
 record at its current position, which gives the location (section 2.1),
 and assigns the next slot. One index update (old location 0xFFFFFFFF) is
-queued when the record's last beat enters the head. Host updates leave in
-the order in which their puts were accepted, across all heads. A put of
-length 0 is a record with an empty value.
+queued when the record's last beat enters the head, unless it is held
+while a head waits for a segment (below). Host updates leave in the order
+in which their puts were accepted, across all heads. A put of length 0 is
+a record with an empty value.
 
 The key of every accepted first beat of a put record is written into the
 hazard table in cycle 3, counting the cycle of its ``put_`` transfer as
@@ -290,13 +291,26 @@ update completes on ``idx_``.
 
 A head draws a segment from the grant FIFO (8 entries) when its first
 record after a reset arrives, and whenever a record does not fit in the
-rest of its segment. A low-water
-notice is sent when the FIFO falls below NUM_HEADS grants, and not again
-until it has held NUM_HEADS. From that notice until the FIFO holds
-NUM_HEADS grants again, the host sends only control packets. If a head
-needs a segment and the FIFO is empty, an exhausted notice is sent and
-the head waits, which stalls ``put_`` once a record for that head is
-reached.
+rest of its segment. A low-water notice is sent when the FIFO falls below
+NUM_HEADS grants, and not again until it has held NUM_HEADS. After a core
+reset no low-water notice is sent until the FIFO has held NUM_HEADS
+grants. From a low-water notice until the FIFO holds NUM_HEADS grants
+again, the host sends only control packets.
+
+If a head needs a segment and the FIFO is empty, an exhausted notice is
+sent and the head waits for a grant. The waiting head still takes the
+first record of its new page and holds that record's update until it has
+taken a grant. The record's location is then in page 0 of the granted
+segment. A put record that ends in another head while a host update is
+held also holds its update, because host updates keep their order. Held
+host updates are queued in the order of their puts, and held relocation
+updates in the order in which their records ended. A head seals no page
+while it holds an update, and ``put_`` stops at the next record for a
+head that holds an update.
+
+After a core reset, until STATUS shows NUM_HEADS grants held, the host
+sends at most one put record to each head and keeps gc_enable clear.
+Every grant that a waiting head needs then reaches it.
 
 4.2 Live count and seal time
 ----------------------------

@@ -47,6 +47,14 @@ module log_head
   output logic [LOC_W-1:0]   rupd_old,
   input  logic               upd_room,
 
+  // Updates held for a segment
+  output logic               upd_held,
+  output logic               upd_held_host,
+  output logic               upd_rloc_due,
+  input  logic [NUM_HEADS-1:0] held_heads,
+  input  logic [NUM_HEADS-1:0] held_host_heads,
+  input  logic               rloc_due_any,
+
   // Frame pool
   output logic               frm_req,
   input  logic               frm_gnt,
@@ -157,6 +165,14 @@ module log_head
   logic               rec_dead;
   logic               beat_first;
 
+  // Record placed before its segment was granted, and held updates
+  logic                 unplaced;
+  logic                 hold_now;
+  logic                 held;
+  logic [NUM_HEADS-1:0] held_before;
+  logic                 held_first;
+  logic                 held_send;
+
   // Input stage
   logic               s1_valid;
   logic [BEAT_W-1:0]  s1_data;
@@ -208,7 +224,7 @@ module log_head
   assign choose_rloc = rloc_offer & (~host_offer | prefer_rloc);
 
   // Plan the next record while the previous one finishes its trailer
-  assign capture = ~cand_valid & (state != S_RECORD) & ~hupd_valid_q & ~rupd_valid_q
+  assign capture = ~cand_valid & (state != S_RECORD) & ~hupd_valid_q & ~rupd_valid_q & ~held
                  & (host_offer | rloc_offer);
 
   always_ff @(posedge gclk) begin
@@ -247,6 +263,7 @@ module log_head
   logic        idle_expired;
   logic        seal_due;
   logic        seg_end;
+  logic        placeable;
   logic        frame_want;
   logic        cross_want;
   logic        at_cross;
@@ -261,8 +278,9 @@ module log_head
 
   assign idle_expired = (idle_seal_cycles != '0) & (idle_count >= idle_seal_cycles);
 
-  // A record starts only where both header words fit, so word 2039 is padding
-  assign seal_due = page_open
+  // A record starts only where both header words fit, so word 2039 is padding.
+  // No page is sealed while its record waits for a segment or its update.
+  assign seal_due = page_open & seg_valid & ~held
                   & ((next_pos >= 11'(DATA_WORDS - 1))
                    | slot_full
                    | (first_page & (next_pos >= 11'(FIRST_LIMIT)))
@@ -273,8 +291,11 @@ module log_head
   // A record never crosses the end of a segment
   assign seg_end = cand_valid & last_page & page_open & span;
 
-  assign commit     = (state == S_BOUND) & ~seal_due & ~seg_end & cand_valid & seg_valid & frame_held;
-  assign frame_want = (state == S_BOUND) & ~seal_due & cand_valid & seg_valid & ~frame_held;
+  // Without a segment only the first record of a page is placed, which never
+  // spans, and its location is completed when the segment is granted
+  assign placeable  = seg_valid | (next_pos == '0);
+  assign commit     = (state == S_BOUND) & ~seal_due & ~seg_end & cand_valid & placeable & frame_held;
+  assign frame_want = (state == S_BOUND) & ~seal_due & cand_valid & placeable & ~frame_held;
   assign at_cross   = ((state == S_RECORD) | (state == S_TAIL)) & (wr_beat == 9'd510);
   assign cross_want = at_cross & (rec_hold_old | (cross_phase == CROSS_FRAME));
 
@@ -299,6 +320,7 @@ module log_head
   logic [BEAT_W-1:0] stream_data;
   logic              room;
   logic              st_room;
+  logic              last_room;
   logic              s1_free;
   logic              s1_step;
   logic              take;
@@ -313,10 +335,14 @@ module log_head
   assign room    = upd_room & st_room;
   assign s1_free = ~s1_valid | s1_step;
 
-  assign host_ready = (state == S_RECORD) & ~cand_rloc & s1_free & (~host_last | room);
-  assign rloc_ready = (state == S_RECORD) &  cand_rloc & s1_free & (~rloc_last | room);
+  // A relocated record's last beat waits while a held relocation update is
+  // due, because the two would meet on the shared update bus
+  assign last_room = unplaced | (room & (~cand_rloc | ~rloc_due_any));
 
-  assign take     = (state == S_RECORD) & stream_valid & s1_free & (~stream_last | room);
+  assign host_ready = (state == S_RECORD) & ~cand_rloc & s1_free & (~host_last | last_room);
+  assign rloc_ready = (state == S_RECORD) &  cand_rloc & s1_free & (~rloc_last | last_room);
+
+  assign take     = (state == S_RECORD) & stream_valid & s1_free & (~stream_last | last_room);
   assign dead_now = cand_rloc & ~rloc_crc_ok;
 
   always_ff @(posedge gclk) begin
@@ -529,6 +555,8 @@ module log_head
       beat_first    <= 1'b0;
       hupd_valid_q  <= 1'b0;
       rupd_valid_q  <= 1'b0;
+      unplaced      <= 1'b0;
+      held          <= 1'b0;
       flush_pending <= 1'b0;
       drain_pending <= 1'b0;
       drain_q       <= 1'b0;
@@ -596,6 +624,18 @@ module log_head
       if (seg_gnt)
         seg_valid <= 1'b1;
 
+      // Updates held for a segment
+      if (seg_gnt)
+        unplaced <= 1'b0;
+      else if (commit && !seg_valid)
+        unplaced <= 1'b1;
+
+      if (held_send) begin
+        held         <= 1'b0;
+        hupd_valid_q <= ~cand_rloc;
+        rupd_valid_q <= cand_rloc & ~rec_dead;
+      end
+
       if (align_step && emit)
         wr_beat <= wr_beat + 9'd1;
 
@@ -617,8 +657,9 @@ module log_head
             beat_first <= 1'b0;
           if (take && stream_last) begin
             state        <= S_TAIL;
-            hupd_valid_q <= ~cand_rloc;
-            rupd_valid_q <= cand_rloc & rloc_crc_ok;
+            hupd_valid_q <= ~cand_rloc & ~hold_now;
+            rupd_valid_q <= cand_rloc & rloc_crc_ok & ~hold_now;
+            held         <= hold_now;
           end
         end
 
@@ -681,7 +722,30 @@ module log_head
       rec_last_word <= cand_src + cand_words[1:0] - 2'd2;
       rec_loc       <= {seg, page, slot[4:0]};
     end
+    if (seg_gnt && (unplaced || commit))
+      rec_loc[LOC_W-1:SLOT_W] <= {seg_gnt_seg, PAGE_W'(0)};
   end
+
+  // A host update also waits behind an older held host update, so host
+  // updates keep their put order. Held updates of one kind leave in the order
+  // in which their records ended.
+  assign hold_now = unplaced | (~cand_rloc & (held_host_heads != '0));
+
+  // A head that has sent its update leaves the list at once, because it may
+  // hold a newer update later
+  always_ff @(posedge gclk) begin
+    if (take && stream_last && hold_now)
+      held_before <= cand_rloc ? (held_heads & ~held_host_heads) : held_host_heads;
+    else
+      held_before <= held_before & held_heads;
+  end
+
+  assign held_first = (held_before & held_heads) == '0;
+  assign held_send  = held & seg_valid & held_first & upd_room & st_room;
+
+  assign upd_held      = held;
+  assign upd_held_host = held & ~cand_rloc;
+  assign upd_rloc_due  = held & cand_rloc & seg_valid & held_first;
 
   always_ff @(posedge gclk) begin
     if (take && stream_last)
@@ -710,8 +774,8 @@ module log_head
   logic [2:0]  st_push_kind;
   logic [15:0] st_push_value;
 
-  // Draw a segment only for a waiting record, so a reset or an idle head holds no grant
-  assign seg_req = ~seg_valid & cand_valid & (st_count == 2'd0);
+  // Draw a segment only for a waiting or unplaced record, so a reset or an idle head holds no grant
+  assign seg_req = ~seg_valid & (cand_valid | unplaced) & (st_count == 2'd0);
 
   always_comb begin
     st_push       = 1'b0;
@@ -720,7 +784,9 @@ module log_head
     if (seg_gnt) begin
       st_push      = 1'b1;
       st_push_kind = ST_OPEN;
-    end else if (take && stream_last && !dead_now) begin
+    end else if (take && stream_last && !dead_now && !hold_now) begin
+      st_push = 1'b1;
+    end else if (held_send && !rec_dead) begin
       st_push = 1'b1;
     end else if (seal_current && last_page) begin
       st_push       = 1'b1;
@@ -764,11 +830,31 @@ module log_head
   // ================================================================
 
   assign head_busy = (state != S_BOUND) | cand_valid | frame_held | old_held | s1_valid
-                   | s1_last_moved | (st_count != 2'd0) | hupd_valid_q | rupd_valid_q
+                   | s1_last_moved | (st_count != 2'd0) | hupd_valid_q | rupd_valid_q | held
                    | frm_req_q | frm_wr_en_q | frm_seal_q | flush_pending | drain_pending;
 
   assign head_wake = (host_valid & (host_head == 3'(HEAD)))
                    | (rloc_valid & (rloc_head == 3'(HEAD)))
                    | seg_gnt | frm_gnt | flush_req | (drain_req ^ drain_q);
+
+  // ================================================================
+  // Assertions
+  // ================================================================
+
+  property update_has_segment;
+    @(posedge clk) disable iff (rst)
+      (hupd_valid_q || rupd_valid_q) |-> seg_valid;
+  endproperty
+
+  property seal_has_segment;
+    @(posedge clk) disable iff (rst)
+      table_high_step |-> seg_valid;
+  endproperty
+
+  assert_update_segment : assert property (update_has_segment)
+    else $error("log_head: index update sent without a segment");
+
+  assert_seal_segment : assert property (seal_has_segment)
+    else $error("log_head: page sealed without a segment");
 
 endmodule

@@ -389,6 +389,9 @@ module otaru
   logic [NUM_HEADS-1:0][KEY_W-1:0]  head_rupd_key;
   logic [NUM_HEADS-1:0][LOC_W-1:0]  head_rupd_loc;
   logic [NUM_HEADS-1:0][LOC_W-1:0]  head_rupd_old;
+  logic [NUM_HEADS-1:0]             head_upd_held;
+  logic [NUM_HEADS-1:0]             head_upd_held_host;
+  logic [NUM_HEADS-1:0]             head_upd_rloc_due;
 
   logic [NUM_HEADS-1:0]             frm_req;
   logic [NUM_HEADS-1:0]             frm_gnt;
@@ -487,6 +490,12 @@ module otaru
       .rupd_loc         (head_rupd_loc[head]),
       .rupd_old         (head_rupd_old[head]),
       .upd_room         (upd_room),
+      .upd_held         (head_upd_held[head]),
+      .upd_held_host    (head_upd_held_host[head]),
+      .upd_rloc_due     (head_upd_rloc_due[head]),
+      .held_heads       (head_upd_held),
+      .held_host_heads  (head_upd_held_host),
+      .rloc_due_any     (|head_upd_rloc_due),
       .frm_req          (frm_req[head]),
       .frm_gnt          (frm_gnt[head]),
       .frm_req_high     (frm_req_high[head]),
