@@ -148,13 +148,16 @@ Word         Bytes   Contents
 n+2          8 bytes CRC [31:0], dead [32], zero [63:33]
 ============ ======= ===================================================
 
-The CRC is the CRC-32C polynomial (0x1EDC6F41) over words 0 to n+1,
-bytes in order and each byte most significant bit first, with the
-register preset to zero, no reflection and no final inversion. The
-sequence is the put's number in acceptance order (register SEQUENCE). A
-relocated record keeps its header unchanged. The dead bit is set only in
-a cancelled copy of a relocated record (section 4.4), whose CRC then
-covers the data as copied.
+The CRC is the CRC-32C of iSCSI (RFC 3720, section 12.1) over words 0
+to n+1 as bytes in record order, byte ``b`` of word ``w`` (bits
+``8b+7:8b``) being record byte ``8w+b``. It has the polynomial
+0x1EDC6F41 with reflected bits, the register is preset to all ones and
+the result is inverted, so the ASCII bytes "123456789" give 0xE3069283.
+The result is stored in bits 31:0 of the trailer, its least significant
+byte in byte 0 of the word. The sequence is the put's number in acceptance
+order (register SEQUENCE). A relocated record keeps its header unchanged.
+The dead bit is set only in a cancelled copy of a relocated record
+(section 4.4), whose CRC then covers the data as copied.
 
 2.4 Pages
 ---------
@@ -476,9 +479,13 @@ A window load reads 512 lines of 32 bytes as 32 INCR bursts of 16 beats
 outstanding. A write-back writes the same 32 bursts with ``wdata`` zero
 and ``wstrb`` all ones (``awid`` 0). ``axi_rready`` may be low while
 the clock-crossing queue is full, and ``axi_bready`` is high outside
-reset. A response other than OKAY, an ID other than 0,
-or ``rlast`` on a beat other than the sixteenth stops the victim with an
-axi notice.
+reset. A response other than OKAY, an ID other than 0, ``rlast`` on a
+beat other than the sixteenth, or a sixteenth beat without ``rlast``
+stops the victim with an axi notice. A read burst ends at ``rlast`` or
+at its sixteenth beat, whichever comes first. A window load ends at its
+first beat in error, which is still loaded. No further read burst is
+then issued, the data of bursts already issued is taken and discarded,
+and the later lines of the window are not loaded.
 
 5 Resets
 ========

@@ -68,9 +68,13 @@ position and the record's source word, merges it with a residue
 register, and writes whole beats into its frame, because the frame
 macros have no byte mask. The CRC-32C of header and value is computed
 in two stages: the 256-bit data term of a beat one stage ahead, and then
-the 32-bit state update, which is the only loop. The register is preset
-to zero, so leading zero words of a first beat do not change it, and
-the last beat's state term is chosen by its word count.
+the 32-bit state update, which is the only loop. The state is the
+reflected CRC register in reverse bit order, so the update is that of
+the unreflected form with each byte entered from bit 0. The state is
+preset to all ones when the record is placed, and each beat advances it
+over the beat's record words only, which leaves out the words ahead of
+the record in its first beat. The trailer takes the state reversed and
+inverted.
 
 2.2 Frames and egress
 ---------------------

@@ -246,7 +246,7 @@ module axi_master
             line_count <= line_count + 9'd1;
             if (data_head[256])
               exchange_error <= 1'b1;
-            if (line_count == 9'd511)
+            if (data_head[256] || (line_count == 9'd511))
               core_state <= A_DONE;
           end
         end
@@ -334,19 +334,21 @@ module axi_master
   logic [3:0] read_beat;
   logic       read_ready;
   logic       response_handshake;
+  logic       read_error;
   logic       burst_complete;
   logic       exchange_over;
 
   assign read_handshake     = axi_rvalid & axi_rready;
   assign response_handshake = axi_bvalid & axi_bready;
+  assign read_error         = (axi_rresp != 2'b00) | (axi_rid != 4'd0)
+                            | (axi_rlast != (read_beat == 4'd15));
   assign burst_complete     = fab_write ? response_handshake
-                                        : (read_handshake & (read_beat == 4'd15));
+                                        : (read_handshake & (axi_rlast | (read_beat == 4'd15)));
   assign exchange_over      = fab_drain ? ((completed == issued) & ~address_valid & ~write_valid)
                                         : (completed == 6'(BURSTS));
 
   assign data_push      = read_handshake & fab_busy & ~fab_write & ~discard;
-  assign data_entry     = {(axi_rresp != 2'b00) | (axi_rid != 4'd0) | (axi_rlast != (read_beat == 4'd15)),
-                           axi_rdata};
+  assign data_entry     = {read_error, axi_rdata};
   assign response_push  = response_handshake & fab_busy & fab_write & ~discard;
   assign response_entry = (axi_bresp != 2'b00) | (axi_bid != 4'd0);
 
@@ -382,6 +384,11 @@ module axi_master
       if (core_rst_fab && fab_busy && !exchange_over)
         fab_drain <= 1'b1;
 
+      // The first line in error ends the load on the core side, so the bursts
+      // still outstanding are drained and no further burst is issued
+      if (data_push && read_error && !exchange_over)
+        fab_drain <= 1'b1;
+
       if (can_issue)
         address_valid <= 1'b1;
       else if (address_handshake)
@@ -393,7 +400,7 @@ module axi_master
         completed <= completed + 6'd1;
 
       if (read_handshake)
-        read_beat <= read_beat + 4'd1;
+        read_beat <= axi_rlast ? 4'd0 : read_beat + 4'd1;
 
       if (!write_valid) begin
         if (fab_busy && fab_write && (issued != write_sent)) begin

@@ -20,13 +20,15 @@ module log_head_crc
   // ================================================================
 
   // Row i of the data matrix selects the beat bits that feed bit i of
-  // the CRC of a full beat from a zero state.
+  // the state after a full beat from a zero state. The state is the
+  // reflected CRC register in reverse bit order, so each byte enters from
+  // bit 0.
   function automatic logic [31:0][BEAT_W-1:0] data_matrix();
     logic [31:0][BEAT_W-1:0] state;
     logic [BEAT_W-1:0]       feedback;
     state = '0;
     for (int byte_index = 0; byte_index < BEAT_B; byte_index++) begin
-      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
         feedback = state[31];
         feedback[8*byte_index+bit_index] = ~feedback[8*byte_index+bit_index];
         for (int row = 31; row > 0; row--)
@@ -70,7 +72,7 @@ module log_head_crc
   logic [1:0]        words_q;
   logic              term_valid_q;
 
-  // Words ahead of the record are zeroed, which leaves a zero state as it is
+  // Words ahead of the record are zeroed, since leading zeros add nothing to the term
   always_comb begin
     for (int word = 0; word < 4; word++)
       masked[64*word +: 64] = (2'(word) < first_word) ? 64'd0 : beat_data[64*word +: 64];
@@ -101,7 +103,7 @@ module log_head_crc
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       term_q  <= term;
-      words_q <= last_word;
+      words_q <= last_word - first_word;
     end
   end
 
@@ -109,24 +111,33 @@ module log_head_crc
   // State loop
   // ================================================================
 
+  logic [31:0] state;
   logic [31:0] shifted;
 
   always_comb begin
     for (int row = 0; row < 32; row++) begin
       case (words_q)
-        2'd0:    shifted[row] = ^(crc & STATE_1[row]);
-        2'd1:    shifted[row] = ^(crc & STATE_2[row]);
-        2'd2:    shifted[row] = ^(crc & STATE_3[row]);
-        default: shifted[row] = ^(crc & STATE_4[row]);
+        2'd0:    shifted[row] = ^(state & STATE_1[row]);
+        2'd1:    shifted[row] = ^(state & STATE_2[row]);
+        2'd2:    shifted[row] = ^(state & STATE_3[row]);
+        default: shifted[row] = ^(state & STATE_4[row]);
       endcase
     end
   end
 
+  // A beat advances the state over its record words only, so the all-ones
+  // preset meets word 0 and not the words ahead of it
   always_ff @(posedge clk) begin
     if (start)
-      crc <= '0;
+      state <= '1;
     else if (term_valid_q)
-      crc <= shifted ^ term_q;
+      state <= shifted ^ term_q;
+  end
+
+  // Reflected result, inverted
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      crc[bit_index] = ~state[31-bit_index];
   end
 
 endmodule

@@ -86,10 +86,12 @@ package otaru_pkg;
   localparam logic [2:0] ST_LOAD = 3'd4;
   localparam logic [2:0] ST_FREE = 3'd5;
 
-  // CRC-32C polynomial, no reflection, register preset to zero
+  // CRC-32C polynomial in its unreflected form
   localparam logic [31:0] CRC_POLY = 32'h1EDC6F41;
 
-  // Bytes in stream order (byte 0 first), each byte MSB first
+  // Unreflected update over bytes in stream order (byte 0 first), each byte
+  // MSB first. The CRC units build their masks from it with bit-reversed
+  // bytes, which gives the reflected CRC-32C register in reverse bit order.
   function automatic logic [31:0] crc_bytes(input logic [31:0] state,
                                             input logic [BEAT_W-1:0] data,
                                             input int nbytes);

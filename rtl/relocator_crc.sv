@@ -33,9 +33,12 @@ module relocator_crc
   // ================================================================
 
   // Bit i of a term is the parity of the inputs under mask i, since the CRC
-  // is linear. The masks come from crc_bytes over unit vectors.
+  // is linear. The masks come from crc_bytes over unit vectors. The state is
+  // the reflected CRC register in reverse bit order, so each byte enters from
+  // bit 0, and bit b of a byte goes to crc_bytes as bit 7 - b.
   typedef logic [31:0][BEAT_W-1:0] data_masks_t;
   typedef logic [3:0][31:0][31:0]  state_masks_t;
+  typedef logic [3:0][31:0]        preset_terms_t;
 
   function automatic data_masks_t build_data_masks();
     data_masks_t       masks;
@@ -43,9 +46,9 @@ module relocator_crc
     logic [31:0]       term;
     masks = '0;
     for (int source = 0; source < BEAT_W; source++) begin
-      unit         = '0;
-      unit[source] = 1'b1;
-      term         = crc_bytes(32'h0, unit, BEAT_B);
+      unit             = '0;
+      unit[source ^ 7] = 1'b1;
+      term             = crc_bytes(32'h0, unit, BEAT_B);
       for (int bit_index = 0; bit_index < 32; bit_index++)
         masks[bit_index][source] = term[bit_index];
     end
@@ -70,8 +73,17 @@ module relocator_crc
     return masks;
   endfunction
 
-  localparam data_masks_t  DATA_MASKS  = build_data_masks();
-  localparam state_masks_t STATE_MASKS = build_state_masks();
+  // Entry k is the all-ones preset advanced over k + 1 zero words
+  function automatic preset_terms_t build_preset_terms();
+    preset_terms_t terms;
+    for (int words = 0; words < 4; words++)
+      terms[words] = crc_bytes('1, '0, 8 * (words + 1));
+    return terms;
+  endfunction
+
+  localparam data_masks_t   DATA_MASKS   = build_data_masks();
+  localparam state_masks_t  STATE_MASKS  = build_state_masks();
+  localparam preset_terms_t PRESET_TERMS = build_preset_terms();
 
   // ================================================================
   // Stage 0: align the record words to the end of the beat
@@ -165,13 +177,26 @@ module relocator_crc
 
   logic [31:0] state;
   logic [31:0] shifted [4];
+  logic [31:0] preset_term;
   logic [31:0] next_state;
+  logic [31:0] expected;
 
   // Advance the state over as many zero words as the beat carried
   for (genvar words = 0; words < 4; words++) begin : g_shift
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
       assign shifted[words][bit_index] = ^(state & STATE_MASKS[words][bit_index]);
     end
+  end
+
+  // A record's first segment starts from the all-ones preset
+  always_comb begin
+    case (s1_words)
+      3'd1:    preset_term = PRESET_TERMS[0];
+      3'd2:    preset_term = PRESET_TERMS[1];
+      3'd3:    preset_term = PRESET_TERMS[2];
+      3'd4:    preset_term = PRESET_TERMS[3];
+      default: preset_term = '1;
+    endcase
   end
 
   always_comb begin
@@ -183,7 +208,7 @@ module relocator_crc
       default: next_state = state ^ s1_term;
     endcase
     if (s1_first)
-      next_state = s1_term;
+      next_state = preset_term ^ s1_term;
   end
 
   always_ff @(posedge clk) begin
@@ -194,7 +219,13 @@ module relocator_crc
   // Verdict registers
   logic match;
 
-  assign match = (next_state == s1_check[31:0]);
+  // The trailer holds the reflected result inverted
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      expected[bit_index] = ~s1_check[31-bit_index];
+  end
+
+  assign match = (next_state == expected);
 
   always_ff @(posedge clk) begin
     if (rst || flush)
