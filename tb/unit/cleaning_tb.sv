@@ -418,6 +418,16 @@ module cleaning_tb;
   endfunction
 
   // Lay records out like a head does, across the pages of each range
+  // CRC-32C update over one record word, bytes in order, reflected
+  function automatic logic [31:0] crc32c_word(input logic [31:0] crc, input logic [63:0] word);
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      crc = crc ^ {24'd0, word[8*byte_index +: 8]};
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        crc = crc[0] ? ((crc >> 1) ^ 32'h82F63B78) : (crc >> 1);
+    end
+    return crc;
+  endfunction
+
   task automatic build_range(input int first_page, input int last_page, input int crc_bad_every,
                              input int big_every);
     int page;
@@ -433,7 +443,6 @@ module cleaning_tb;
       int          end_page;
       int          end_word;
       logic [31:0] crc;
-      logic [255:0] chunk;
       logic [63:0] words [$];
 
       if ((!dense && random_below(60) == 0) || slot_used[page] == 32 || word >= 2039) begin
@@ -493,12 +502,10 @@ module cleaning_tb;
         end
         words.push_back(value);
       end
-      crc = 32'h0;
-      for (int index = 0; index < words.size(); index++) begin
-        chunk = '0;
-        chunk[63:0] = words[index];
-        crc = crc_bytes(crc, chunk, 8);
-      end
+      crc = 32'hFFFFFFFF;
+      for (int index = 0; index < words.size(); index++)
+        crc = crc32c_word(crc, words[index]);
+      crc = ~crc;
       if (!rec.crc_good)
         crc = crc ^ 32'h1;
       words.push_back({31'd0, rec.dead, crc});

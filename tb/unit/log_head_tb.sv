@@ -183,12 +183,22 @@ module log_head_tb;
     return {16'h5A17, 16'(word), 32'(index)};
   endfunction
 
+  // CRC-32C update over one record word, bytes in order, reflected
+  function automatic logic [31:0] crc32c_word(input logic [31:0] crc, input logic [63:0] word);
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      crc = crc ^ {24'd0, word[8*byte_index +: 8]};
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        crc = crc[0] ? ((crc >> 1) ^ 32'h82F63B78) : (crc >> 1);
+    end
+    return crc;
+  endfunction
+
   function automatic logic [31:0] record_crc(input int index);
     logic [31:0] crc;
-    crc = '0;
+    crc = '1;
     for (int word = 0; word < 2 + value_words(index); word++)
-      crc = crc_bytes(crc, {192'd0, record_word(index, word)}, 8);
-    return crc;
+      crc = crc32c_word(crc, record_word(index, word));
+    return ~crc;
   endfunction
 
   // A host record starts in word 2 of its first beat

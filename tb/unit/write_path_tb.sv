@@ -291,12 +291,22 @@ module write_path_tb;
     return value;
   endfunction
 
+  // CRC-32C update over one record word, bytes in order, reflected
+  function automatic logic [31:0] crc32c_word(input logic [31:0] crc, input logic [63:0] word);
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      crc = crc ^ {24'd0, word[8*byte_index +: 8]};
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        crc = crc[0] ? ((crc >> 1) ^ 32'h82F63B78) : (crc >> 1);
+    end
+    return crc;
+  endfunction
+
   function automatic logic [31:0] rec_crc(input int index);
     logic [31:0] crc;
-    crc = '0;
+    crc = '1;
     for (int word = 0; word < rec_words(index); word++)
-      crc = crc_bytes(crc, {192'd0, rec_word(index, word)}, 8);
-    return crc;
+      crc = crc32c_word(crc, rec_word(index, word));
+    return ~crc;
   endfunction
 
   function automatic int new_record(input int len, input int hint, input bit rloc, input bit dead);
