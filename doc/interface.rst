@@ -220,7 +220,9 @@ Kind  Name               Meaning
 0x02  truncated          a victim page ended before beat 511
 0x03  order              a victim page of another segment, or not after
                          the previous one
-0x04  framing            a page's slot table disagrees with its records
+0x04  framing            a page's slot table disagrees with its records,
+                         a record's word 1 is malformed, or a live record
+                         runs into a page left out
 0x05  axi                an AXI4 error response in a window exchange
 0x08  low water          the grant FIFO fell below NUM_HEADS entries
 0x09  exhausted          a head needs a segment and no grant is held
@@ -374,16 +376,19 @@ already chosen is still handed to the relocator.
 --------------
 
 The sequencers send the victim's pages on ``vic_``, in increasing page
-order, 512 beats a page. Pages that hold no part of a live record may be
-left out. The victim-end packet gives the number of pages sent, and the
-engine finishes when it has taken that many.
+order, 512 beats a page. A page that holds no part of a record whose bit
+is set (below) may be left out, but not when its last record continues
+into the next page and that page is sent. The next page then shows slot
+0 unused or at an offset other than zero. The victim-end packet gives
+the number of pages sent, and the engine finishes when it has taken that
+many.
 
 The first page of each half-segment (pages 0 to 8191, 8192 to 16383)
 waits while the engine reads that half's 512 lines of the validity map
 (16 KiB at ``MAP_BASE + ((segment * 2 + half) * 16 KiB)``, which wraps at
-2^40). A record is
-live when its first granule's bit is set (granule = byte offset in the
-half / 1024, which is bit ``granule mod 256`` of line ``granule / 256``),
+2^40). A record is live when its first granule's bit is set (granule =
+byte offset in the half / 1024, which is bit ``granule mod 256`` of line
+``granule / 256``),
 its key matches no hazard entry when its header is parsed, its trailer's
 dead bit is clear, and its CRC is correct. Live records go to head
 ``hint mod NUM_HEADS`` with their header unchanged, and each sends an
@@ -394,18 +399,36 @@ follows. A record whose trailer's dead bit is set leaves a cancelled copy
 (slot and trailer dead, no update, no units) and no notice. Skip (below)
 after a crc notice drops that record only.
 
-A victim error (crc, truncated, order, framing, axi) stops ``vic_`` until
-a victim-answer packet. ``vic_`` may take further beats before it stops,
-and nothing after the error is relocated before the answer. Skip (abort 0) goes on with the next record
-after a crc error, and with the next page after any other error. A
-record that starts in the missing part of a truncated page and continues
-into the next page cannot be found, so that page is parsed from word 0.
-Abort (abort 1) ends the victim without a victim-done message, and the
-segment stays sealed. After an abort the block takes the rest of the
-current page up to its ``tlast`` and drops it. The copies of the records
-of a page with a framing error may be kept or cancelled, and a cancelled
-copy sends no update. A record cut by a truncated page or an abort
-leaves no copy or a cancelled one, and sends no update.
+A record that continues into a page left out, or past the last page sent,
+is dropped without a notice when its bit is clear or its key matched a
+hazard entry. Otherwise it is cancelled in its new page, and a framing
+notice names the page where it starts. A page sent after a left-out page
+whose last record continues into it is parsed from word 0, so the rest of
+that record is taken for records. That usually gives a framing or crc
+notice.
+
+Every copy that the engine writes is a well-formed record (section 2.3),
+also when its victim page is not. A word 1 that is not zero but has the
+marker bit clear, a bit of [15:13], [23:18] or [31:25] set, or a length
+over 4096 ends the records of its page with a framing notice. A record
+whose word 1 lies past the end of a truncated page is not copied. Value
+bytes past the length are copied as zero. The copies of the records of a
+page with a framing error may be kept or cancelled, and a cancelled copy
+sends no update. A record cut by a truncated page or an abort leaves no
+copy or a cancelled one, and sends no update.
+
+A victim error (crc, truncated, order, framing, axi) stops ``vic_``
+until a victim-answer packet. ``vic_`` may take further beats before it
+stops, and nothing after the error is relocated before the answer. Skip
+(abort 0) goes on with the next record after a crc error, and with the
+next page after any other error. After a failed window load the next
+record of that half loads the window again, and a further failure gives
+a further axi notice. After a failed write-back the half counts as
+finished. A record that starts in the missing part of a truncated page
+and continues into the next page cannot be found, so that page is parsed
+from word 0. Abort (abort 1) ends the victim without a victim-done
+message, and the segment stays sealed. After an abort the block takes
+the rest of the current page up to its ``tlast`` and drops it.
 
 A victim-end packet of 0 pages gives victim done at once. A half of
 which no page is sent has no window exchange, so its map lines keep

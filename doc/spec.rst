@@ -142,7 +142,12 @@ that the CRC result travels with the last beat. A failed CRC cancels the
 copy in the head: the head marks the trailer's dead bit and the slot
 entry, sends no update and adds no live units. The slot table at the end
 of each page is compared with the parsed start offsets, so a corrupted
-length field is reported as a framing error.
+length field is reported as a framing error. Word 1 of each record is
+checked as it is parsed (marker set, reserved bits zero, length at most
+4096), and a bad one ends the page's records before any copy starts. A
+record carried into a page that is left out is judged by its own bitmap
+and hazard answer: one that is not live is closed with zero words and no
+notice, and a live one is a framing error.
 
 When a half-segment is finished, the relocator asks the heads to seal
 every open page that holds a record and waits until those pages have

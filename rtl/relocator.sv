@@ -193,12 +193,11 @@ module relocator
   logic [1:0]        p_mode;
   logic [1:0]        p_ptr;
   logic [9:0]        rec_rem;
-  logic              rec_len_known;
+  logic [2:0]        rec_len_low;
   logic              rec_phantom;
   logic              rec_cancel;
   logic              p_fill;
   logic [9:0]        fill_tail;
-  logic              fill_unknown;
   logic              page_open;
   logic              drop_page;
   logic              discard_page;
@@ -212,6 +211,8 @@ module relocator
   logic [PAGE_W-1:0] late_page;
   logic [10:0]       late_left;
   logic [2:0]        rec_inflight;
+  logic              lookup_busy;
+  logic              carry_live;
 
   // Output side
   logic              q_valid;
@@ -241,11 +242,11 @@ module relocator
   // Port registers and skid buffer
   // ================================================================
 
-  // Length facts of a word: zero, bad length, record words
+  // Header facts of a word: zero, not a header, record words
   function automatic logic [11:0] word_facts(input logic [63:0] word);
     logic bad;
-    bad = (word[12:0] > 13'd4096);
-    return {word == '0, bad, record_words(bad ? 13'd0 : word[12:0])};
+    bad = (word[12:0] > 13'd4096) | ~word[24] | (|word[15:13]) | (|word[23:18]) | (|word[31:25]);
+    return {word == '0, bad, record_words(word[12:0])};
   endfunction
 
   assign vic_tready = skid_ready & ~rst;
@@ -306,13 +307,11 @@ module relocator
   assign p_take = skid_fill[0] & p_free;
 
   logic [11:0] p_facts [4];
-  logic [9:0]  p_rest;
 
   always_ff @(posedge gated_clk) begin
     if (p_take) begin
       for (int word = 0; word < 4; word++)
         p_facts[word] <= word_facts(skid_data[skid_read_index][64*word +: 64]);
-      p_rest <= 10'(word_facts(skid_data[skid_read_index][63:0]) - 12'd1);
     end
   end
 
@@ -349,6 +348,7 @@ module relocator
   logic        split_cut;
   logic        last_word;
   logic        header_void;
+  logic        header_bad;
   logic        header_wait;
   logic [63:0] len_word;
   logic [11:0] next_facts;
@@ -356,10 +356,7 @@ module relocator
   logic        len_zero;
   logic [12:0] len_raw;
   logic        len_bad;
-  logic [12:0] len_value;
   logic [9:0]  total_words;
-  logic        len_here;
-  logic        len_known_after;
   logic [9:0]  rem_here;
   logic        rec_ends;
   logic [2:0]  seg_end;
@@ -380,8 +377,7 @@ module relocator
   assign key_word  = p_word[ptr];
 
   // A header in the last word of a beat takes its length word from the next
-  // beat, which waits in the skid buffer. Only a page cut short by tlast
-  // leaves it unknown, and such a record is lost to the truncation anyway.
+  // beat, which waits in the skid buffer
   always_comb begin
     next_word = '0;
     for (int entry = 0; entry < SKID_DEPTH; entry++)
@@ -410,34 +406,25 @@ module relocator
     end
   end
 
-  // Word 2039 and a zero word 1 end the records of the page. While the next
-  // beat is missing its entry holds stale or unknown data, so wait instead.
+  // Word 2039, a zero word 1, a word 1 cut off by tlast and a word 1 that no
+  // record can have end the records of the page. While the next beat is
+  // missing its entry holds stale or unknown data, so wait.
   assign header_wait = split_header & ~last_word & ~p_end & ~skid_fill[0];
-  assign header_void = last_word | (~split_cut & ~header_wait & len_zero);
+  assign header_void = last_word | split_cut | (~header_wait & (len_zero | len_bad));
+  assign header_bad  = ~last_word & ~split_cut & ~header_wait & ~len_zero & len_bad;
 
-  assign len_zero        = len_facts[11];
-  assign len_bad         = len_facts[10];
-  assign total_words     = len_facts[9:0];
-  assign len_raw         = len_word[12:0];
-  assign len_value       = len_bad ? 13'd0 : len_raw;
-  assign len_here        = at_header ? ~split_cut : ~rec_len_known;
-  assign len_known_after = ~(at_header & split_cut);
+  assign len_zero    = len_facts[11];
+  assign len_bad     = len_facts[10];
+  assign total_words = len_facts[9:0];
+  assign len_raw     = len_word[12:0];
+  assign rem_here    = at_header ? total_words : rec_rem;
 
-  always_comb begin
-    if (at_header)
-      rem_here = total_words;
-    else if (rec_len_known)
-      rem_here = rec_rem;
-    else
-      rem_here = p_fill ? 10'd2 : p_rest;
-  end
-
-  assign rec_ends      = len_known_after & (rem_here <= {7'd0, avail});
+  assign rec_ends      = (rem_here <= {7'd0, avail});
   assign seg_end       = rec_ends ? ({1'b0, ptr} + rem_here[2:0]) : 3'd4;
   assign data_end      = rec_ends ? (seg_end - 3'd1) : 3'd4;
-  assign has_last_data = len_known_after & (rem_here >= 10'd2) & (rem_here <= {7'd0, avail} + 10'd1);
+  assign has_last_data = (rem_here >= 10'd2) & (rem_here <= {7'd0, avail} + 10'd1);
   assign beat_finished = ~rec_ends | (seg_end == 3'd4);
-  assign cancel_now    = p_fill | (~at_header & rec_cancel) | (len_here & len_bad);
+  assign cancel_now    = p_fill | (~at_header & rec_cancel);
 
   // ================================================================
   // Parse control
@@ -456,6 +443,7 @@ module relocator
   logic        slot_go;
   logic        data_ok;
   logic        pad_go;
+  logic        bad_go;
   logic        start_go;
   logic        start_drop;
   logic        continue_go;
@@ -465,6 +453,7 @@ module relocator
   logic        page_window_request;
   logic        end_reached;
   logic        carry_real;
+  logic        carry_wait;
   logic        end_carry_go;
   logic [2:0]  beat_count;
 
@@ -482,9 +471,10 @@ module relocator
   assign discarding  = discard_page | stale_beat;
   assign discard_go  = base_ok & discarding;
   assign slot_go     = base_ok & ~discarding & slot_beat;
-  assign check_go    = base_ok & ~discarding & ~slot_beat & (p_beat == 9'd0) & ~p_checked;
+  assign check_go    = base_ok & ~discarding & ~slot_beat & (p_beat == 9'd0) & ~p_checked & ~carry_wait;
   assign data_ok     = base_ok & ~discarding & ~slot_beat & ((p_beat != 9'd0) | p_checked);
   assign pad_go      = data_ok & ((p_mode == M_PAD) | ((p_mode == M_HEADER) & header_void));
+  assign bad_go      = data_ok & (p_mode == M_HEADER) & header_bad & ~drop_page;
   assign start_go    = data_ok & (p_mode == M_HEADER) & ~header_void & ~header_wait & ~drop_page
                      & window_ok & record_ok & credit_ok;
   assign start_drop  = data_ok & (p_mode == M_HEADER) & ~header_void & ~header_wait & drop_page;
@@ -501,7 +491,7 @@ module relocator
 
   assign end_reached  = vend_seen & (pages_done >= vend_count) & ~p_valid;
   assign end_carry_go = active & end_reached & carry_real & ~p_fill & ~pend_err & ~late_valid
-                      & ~out_hold & ~err_wait & ~abort_pending;
+                      & ~out_hold & ~err_wait & ~abort_pending & ~lookup_busy;
 
   // Beat-0 checks of a new page
   logic order_bad;
@@ -509,6 +499,10 @@ module relocator
 
   assign order_bad    = (p_seg != victim_segment) | (have_page & (p_page <= last_page));
   assign page_follows = have_page & (p_page == last_page + 14'd1);
+
+  // A record carried into a page left out is judged by its lookup, which
+  // may still be on its way
+  assign carry_wait = carry_real & ~page_follows & lookup_busy;
 
   // Slot table check against the parsed starts
   logic slot_mismatch;
@@ -533,7 +527,7 @@ module relocator
   logic [9:0] cut_rem;
   logic [9:0] cut_tail;
 
-  assign cut_rem  = rec_len_known ? rec_rem : 10'd2;
+  assign cut_rem  = rec_rem;
   assign cut_tail = ({1'b0, cut_rem} > late_left) ? (cut_rem - late_left[9:0]) : 10'd0;
 
   // Page-end errors, raised one cycle after the beat
@@ -586,12 +580,10 @@ module relocator
       p_mode        <= M_HEADER;
       p_ptr         <= 2'd0;
       rec_rem       <= 10'd0;
-      rec_len_known <= 1'b0;
       rec_phantom   <= 1'b0;
       rec_cancel    <= 1'b0;
       p_fill        <= 1'b0;
       fill_tail     <= 10'd0;
-      fill_unknown  <= 1'b0;
       page_open     <= 1'b0;
       drop_page     <= 1'b0;
       discard_page  <= 1'b0;
@@ -611,17 +603,15 @@ module relocator
       // Record segments
       if (segment_go) begin
         if (rec_ends) begin
-          p_mode        <= M_HEADER;
-          p_ptr         <= seg_end[1:0];
-          rec_len_known <= 1'b0;
-          rec_phantom   <= 1'b0;
-          rec_cancel    <= 1'b0;
+          p_mode      <= M_HEADER;
+          p_ptr       <= seg_end[1:0];
+          rec_phantom <= 1'b0;
+          rec_cancel  <= 1'b0;
         end else begin
-          p_mode        <= M_RECORD;
-          p_ptr         <= 2'd0;
-          rec_rem       <= rem_here - {7'd0, avail};
-          rec_len_known <= len_known_after;
-          rec_cancel    <= cancel_now;
+          p_mode      <= M_RECORD;
+          p_ptr       <= 2'd0;
+          rec_rem     <= rem_here - {7'd0, avail};
+          rec_cancel  <= cancel_now;
         end
         if (start_go)
           rec_phantom <= 1'b0;
@@ -632,28 +622,16 @@ module relocator
         end
         if (start_go && (start_count != 6'd33))
           start_count <= start_count + 6'd1;
-        if (!p_fill && !rec_phantom && !start_drop && len_here && len_bad && !pend_err) begin
-          pend_err     <= 1'b1;
-          pend_kind    <= NK_FRAMING;
-          pend_page    <= p_page;
-          pend_discard <= 1'b1;
-        end
       end
 
-      // End of a filler run: skip the tail of the cut record in the next page,
-      // whose length word is still to come when the header was the page's last word
+      // End of a filler run: skip the tail of the cut record in the next page
       if (fill_go && rec_ends) begin
         p_fill <= 1'b0;
         p_ptr  <= 2'd0;
-        if (fill_unknown) begin
-          p_mode        <= M_RECORD;
-          rec_phantom   <= 1'b1;
-          rec_len_known <= 1'b0;
-        end else if (fill_tail != 10'd0) begin
-          p_mode        <= M_RECORD;
-          rec_phantom   <= 1'b1;
-          rec_len_known <= 1'b1;
-          rec_rem       <= fill_tail;
+        if (fill_tail != 10'd0) begin
+          p_mode      <= M_RECORD;
+          rec_phantom <= 1'b1;
+          rec_rem     <= fill_tail;
         end
       end
 
@@ -661,6 +639,14 @@ module relocator
       if (pad_go) begin
         p_mode <= M_PAD;
         p_ptr  <= 2'd0;
+      end
+
+      // Bad header word
+      if (bad_go) begin
+        pend_err     <= 1'b1;
+        pend_kind    <= NK_FRAMING;
+        pend_page    <= p_page;
+        pend_discard <= 1'b1;
       end
 
       // Beat 0: order and continuation checks
@@ -671,20 +657,22 @@ module relocator
           pend_page    <= p_page;
           pend_discard <= 1'b1;
           if (carry_real) begin
-            p_fill       <= 1'b1;
-            fill_tail    <= cut_rem;
-            fill_unknown <= ~rec_len_known;
-            rec_cancel   <= 1'b1;
+            p_fill     <= 1'b1;
+            fill_tail  <= cut_rem;
+            rec_cancel <= 1'b1;
           end
         end else if (carry_real && !page_follows) begin
-          pend_err     <= 1'b1;
-          pend_kind    <= NK_FRAMING;
-          pend_page    <= last_page;
-          pend_discard <= 1'b0;
-          p_fill       <= 1'b1;
-          fill_tail    <= 10'd0;
-          fill_unknown <= 1'b0;
-          rec_cancel   <= 1'b1;
+          // A record that is not live may run into a page left out, and is
+          // closed without a notice. The page is checked again after that.
+          if (carry_live) begin
+            pend_err     <= 1'b1;
+            pend_kind    <= NK_FRAMING;
+            pend_page    <= last_page;
+            pend_discard <= 1'b0;
+          end
+          p_fill     <= 1'b1;
+          fill_tail  <= 10'd0;
+          rec_cancel <= 1'b1;
         end else begin
           p_checked                      <= 1'b1;
           have_page                      <= 1'b1;
@@ -721,23 +709,23 @@ module relocator
         pend_page    <= late_page;
         pend_discard <= 1'b0;
         if (carry_real) begin
-          p_fill       <= 1'b1;
-          fill_tail    <= cut_tail;
-          fill_unknown <= ~rec_len_known & (late_left == 11'd0);
-          rec_cancel   <= 1'b1;
+          p_fill     <= 1'b1;
+          fill_tail  <= cut_tail;
+          rec_cancel <= 1'b1;
         end
       end
 
       // Last page ended inside a record
       if (end_carry_go) begin
-        pend_err     <= 1'b1;
-        pend_kind    <= NK_FRAMING;
-        pend_page    <= last_page;
-        pend_discard <= 1'b0;
-        p_fill       <= 1'b1;
-        fill_tail    <= 10'd0;
-        fill_unknown <= 1'b0;
-        rec_cancel   <= 1'b1;
+        if (carry_live) begin
+          pend_err     <= 1'b1;
+          pend_kind    <= NK_FRAMING;
+          pend_page    <= last_page;
+          pend_discard <= 1'b0;
+        end
+        p_fill     <= 1'b1;
+        fill_tail  <= 10'd0;
+        rec_cancel <= 1'b1;
       end
 
       // Skip answer: a bad page is dropped whole, the rest of a good one is
@@ -793,6 +781,15 @@ module relocator
       hit_seen <= hz_match_hit;
   end
 
+  // Liveness of the last record started, for a record that runs into a page
+  // left out
+  assign lookup_busy = look_valid | hit_valid | live_stage;
+
+  always_ff @(posedge gated_clk) begin
+    if (live_stage)
+      carry_live <= bm_lookup_bit & ~hit_seen;
+  end
+
   assign hz_match_valid    = look_valid;
   assign hz_match_key      = look_key;
   assign bm_lookup_valid   = look_valid;
@@ -815,6 +812,8 @@ module relocator
   logic              q_cancel;
   logic [PAGE_W-1:0] q_page;
   logic [4:0]        q_slot;
+  logic [1:0]        q_tail_word;
+  logic [2:0]        q_tail_bytes;
   logic [KEY_W-1:0]  q_key_hold;
   logic [LOC_W-1:0]  q_old_hold;
 
@@ -828,30 +827,48 @@ module relocator
     end else begin
       q_valid      <= to_q;
       q_beat_valid <= to_q & (data_end > {1'b0, ptr});
-      q_desc_valid <= to_q & len_here;
+      q_desc_valid <= to_q & at_header;
     end
   end
 
   // The beat is read only in the cycle after to_q, so it may follow the
-  // parse stage in every cycle. That keeps to_q off 256 enables.
+  // parse stage in every cycle. That keeps to_q off 256 enables. A filler
+  // run sends zeros, so that the cancelled copy is zero past its length.
   always_ff @(posedge gated_clk) begin
-    if (p_valid)
-      q_data <= p_data;
+    if (p_valid || p_fill)
+      q_data <= p_fill ? '0 : p_data;
   end
 
   always_ff @(posedge gated_clk) begin
     if (to_q) begin
-      q_ptr     <= ptr;
-      q_end     <= data_end;
-      q_first   <= start_go;
-      q_last    <= has_last_data;
-      q_trailer <= rec_ends;
-      q_len     <= len_value;
-      q_hint    <= len_word[17:16];
-      q_cancel  <= cancel_now;
-      q_page    <= p_page;
-      q_slot    <= start_count[4:0];
+      q_ptr        <= ptr;
+      q_end        <= data_end;
+      q_first      <= start_go;
+      q_last       <= has_last_data;
+      q_trailer    <= rec_ends;
+      q_len        <= len_raw;
+      q_hint       <= len_word[17:16];
+      q_cancel     <= cancel_now;
+      q_page       <= p_page;
+      q_slot       <= start_count[4:0];
+      q_tail_word  <= ptr + rem_here[1:0] + 2'd2;
+      q_tail_bytes <= at_header ? len_raw[2:0] : rec_len_low;
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start_go)
+      rec_len_low <= len_raw[2:0];
+  end
+
+  // Bytes past the length in the last value word go to the heads as zeros,
+  // so that every copy is zero there even when its victim page is not
+  logic [255:0] q_tail_mask;
+
+  always_comb begin
+    for (int index = 0; index < 32; index++)
+      q_tail_mask[8*index +: 8] = (q_last && (q_tail_word == 2'(index / 8)) && (q_tail_bytes != 3'd0)
+                                   && (3'(index % 8) >= q_tail_bytes)) ? 8'h00 : 8'hFF;
   end
 
   logic [KEY_W-1:0] q_key;
@@ -936,7 +953,7 @@ module relocator
     .flush      (flush),
     .stage      (beat_push),
     .push       (beat_push),
-    .push_data  ({q_ptr, q_first, q_last, q_data}),
+    .push_data  ({q_ptr, q_first, q_last, q_data & q_tail_mask}),
     .pop        (out_pop),
     .head_valid (beat_valid),
     .head_data  (beat_head),
@@ -1407,16 +1424,14 @@ module relocator
               end
             end
           end
+          // A failed load leaves the window invalid, so the next record
+          // loads it again
           C_AXI_ERROR: begin
             if (skip_answer) begin
               ctl_state <= C_RUN;
               op_error  <= 1'b0;
-              if (op_write) begin
+              if (op_write)
                 half_finished[op_half] <= 1'b1;
-              end else begin
-                window_valid <= 1'b1;
-                window_half  <= op_half;
-              end
             end
           end
           C_DONE: begin
