@@ -1576,6 +1576,9 @@ module otaru_tb;
       errors += board.notices(kind);
     if (int'(board.last_readback[31:16]) != errors)
       fail($sformatf("VICTIM register counts %0d victim errors, %0d error notices were sent", board.last_readback[31:16], errors));
+
+    // Cut and left-out victim pages, from a core reset
+    victim_cases();
   endtask
 
   // ----------------------------------------------------------------
@@ -1948,6 +1951,7 @@ module otaru_tb;
   endtask
 
   `include "tb/otaru_tb_directed.svh"
+  `include "tb/otaru_tb_victim_cases.svh"
 
   // ----------------------------------------------------------------
   // Main

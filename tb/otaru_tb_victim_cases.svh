@@ -1,0 +1,332 @@
+// ----------------------------------------------------------------
+// otaru_tb_victim_cases.svh  Cut and left-out victim pages
+// ----------------------------------------------------------------
+
+  // ----------------------------------------------------------------
+  // Victims built page group by page group
+  // ----------------------------------------------------------------
+
+  localparam int VICTIM_CASE_SEGMENT = 4700;
+  localparam int VICTIM_CASE_AGE     = 40;
+  localparam int VICTIM_CASE_TIMEOUT = 30000;
+  localparam int LONGEST_RECORD_WORDS    = MAX_LENGTH / 8 + 3;
+
+  // Cases in the order of their scores, so one rebuild queues them all.
+  // Cases 0 to 2 are the cut pages.
+  localparam int VICTIM_CASE_AFTER_SPAN  = 3;
+  localparam int VICTIM_CASE_BEFORE_SENT = 4;
+  localparam int VICTIM_CASE_BEFORE_LEFT = 5;
+  localparam int VICTIM_CASE_COUNT       = 6;
+
+  localparam int VICTIM_WAIT_MESSAGE = 0;
+  localparam int VICTIM_WAIT_NOTICE = 1;
+  localparam int VICTIM_WAIT_DONE   = 2;
+
+  vic_page     victim_case_pages [int][$];
+  victim_entry victim_case_entries [int][$];
+  int          victim_case_units [int];
+  int          victim_case_cut [int];
+  int          victim_cut_beats [$];
+  int          victim_case_base;
+  bit          victim_case_skip;
+
+  // Records of the given lengths, packed from first_page on as a head would,
+  // each with its map bit set or clear
+  function automatic void victim_case_group(int segment, int first_page, int lengths [$], bit live [$]);
+    record records [$];
+    bit corrupt [$];
+    vic_page pages [$];
+    victim_entry entries [$];
+    record rec;
+    word_t key;
+    int hint;
+    if (!victim_case_units.exists(segment))
+      victim_case_units[segment] = 0;
+    foreach (lengths[index]) begin
+      key = new_key();
+      hint = host_random.range(3);
+      rec = random_record(key, hint, lengths[index]);
+      rec.sequence_number = host_random.next();
+      records.push_back(rec);
+      corrupt.push_back(0);
+      victim_case_units[segment] += rec.units();
+    end
+    pack_victim(segment, first_page, records, live, corrupt, pages, entries);
+    foreach (entries[index])
+      victim_case_entries[segment].push_back(entries[index]);
+    foreach (pages[index])
+      victim_case_pages[segment].push_back(pages[index]);
+  endfunction
+
+  function automatic vic_page victim_case_page(int segment, int page);
+    foreach (victim_case_pages[segment][index])
+      if (int'(victim_case_pages[segment][index].address[13:0]) == page)
+        return victim_case_pages[segment][index];
+    fail($sformatf("bench built no page %0d of segment %0d", page, segment));
+    return null;
+  endfunction
+
+  function automatic void victim_case_skip_page(int segment, int page);
+    foreach (victim_case_entries[segment][index])
+      if (location_page(victim_case_entries[segment][index].where) == page)
+        victim_case_entries[segment][index].skipped = 1;
+  endfunction
+
+  function automatic int victim_error_notices();
+    int count;
+    count = 0;
+    for (int kind = NOTE_CRC; kind <= NOTE_AXI; kind++)
+      count += board.notices(kind);
+    return count;
+  endfunction
+
+  function automatic int victim_case_count(int what);
+    case (what)
+      VICTIM_WAIT_MESSAGE: return board.victim_messages;
+      VICTIM_WAIT_NOTICE: return victim_error_notices();
+      default:     return board.victims_done;
+    endcase
+  endfunction
+
+  // Ends early once any check fails, so that a stopped relocator is not
+  // waited out
+  task automatic victim_case_wait(int what, int count, string label, output bit ok,
+                                  input int timeout = VICTIM_CASE_TIMEOUT);
+    int limit;
+    int failures;
+    limit = core_cycle + timeout;
+    failures = fail_count;
+    while (victim_case_count(what) < count && fail_count == failures && core_cycle < limit)
+      @(posedge clk_core);
+    ok = (victim_case_count(what) >= count) && (fail_count == failures);
+    if (!ok && fail_count == failures)
+      fail($sformatf("%s: no %s in %0d cycles", label,
+                     (what == VICTIM_WAIT_MESSAGE) ? "victim message" : (what == VICTIM_WAIT_NOTICE) ? "victim error notice" : "victim done",
+                     timeout));
+  endtask
+
+  function automatic void victim_case_send(int segment, int pages [$]);
+    foreach (pages[index])
+      vic_queue.push_back(victim_case_page(segment, pages[index]));
+    send_urgent(victim_end_packet(segment, pages.size()));
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Victim pages of the cases
+  // ----------------------------------------------------------------
+
+  // Page 0 ends with tlast on beat k, whose last word is the key of a live
+  // record, and page 7 follows
+  function automatic void build_cut_header(int segment, int beat);
+    int words;
+    int count;
+    int size;
+    int lengths [$];
+    bit live [$];
+    vic_page page;
+
+    // Records that end at word 4k+2, then the record cut after its key
+    words = 4 * beat + 3;
+    count = (words + LONGEST_RECORD_WORDS - 1) / LONGEST_RECORD_WORDS;
+    for (int part = 0; part < count; part++) begin
+      size = words / (count - part);
+      lengths.push_back(8 * (size - 3));
+      live.push_back(1);
+      words -= size;
+    end
+    victim_case_cut[segment] = lengths.size();
+    lengths.push_back(host_random.range(MAX_LENGTH, 16));
+    live.push_back(1);
+    victim_case_group(segment, 0, lengths, live);
+    lengths.delete();
+    live.delete();
+    for (int number = 0; number < 5; number++) begin
+      lengths.push_back(host_random.range(1500));
+      live.push_back(1);
+    end
+    victim_case_group(segment, 7, lengths, live);
+    if (victim_case_entries[segment][victim_case_cut[segment]].offset != 4 * beat + 3)
+      fail($sformatf("bench placed the cut record of segment %0d at word %0d", segment,
+                     victim_case_entries[segment][victim_case_cut[segment]].offset));
+    page = victim_case_page(segment, 0);
+    page.beats = beat + 1;
+    victim_case_entries[segment][victim_case_cut[segment]].skipped = 1;
+  endfunction
+
+  // Three records of 515 words start in granules 0, 4 and 8 of page 0. The
+  // record at word 1545, in granule 12, has its bit clear and runs into
+  // page 1, which holds one more record that is not live. Page 2 holds live
+  // records again.
+  function automatic void build_after_span(int segment);
+    int lengths [$];
+    bit live [$];
+    lengths = '{MAX_LENGTH, MAX_LENGTH, MAX_LENGTH, MAX_LENGTH, 800};
+    live = '{1, 1, 1, 0, 0};
+    victim_case_group(segment, 0, lengths, live);
+    lengths.delete();
+    live.delete();
+    for (int number = 0; number < 5; number++) begin
+      lengths.push_back(host_random.range(1500));
+      live.push_back(1);
+    end
+    victim_case_group(segment, 2, lengths, live);
+    if (victim_case_entries[segment][3].map_bit || location_page(victim_case_entries[segment][4].where) != 1)
+      fail($sformatf("bench layout of segment %0d is off", segment));
+  endfunction
+
+  // Page 4 holds four records that are not live, the last running 20 words
+  // into page 5, which then holds four live records
+  function automatic void build_before_span(int segment);
+    int lengths [$];
+    bit live [$];
+    lengths = '{MAX_LENGTH, MAX_LENGTH, MAX_LENGTH, MAX_LENGTH};
+    live = '{0, 0, 0, 0};
+    for (int number = 0; number < 4; number++) begin
+      lengths.push_back(host_random.range(1500));
+      live.push_back(1);
+    end
+    victim_case_group(segment, 4, lengths, live);
+    if (location_page(victim_case_entries[segment][4].where) != 5 || victim_case_entries[segment][4].offset != 20)
+      fail($sformatf("bench layout of segment %0d is off", segment));
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Runs of the cases
+  // ----------------------------------------------------------------
+
+  // A core reset clears the table of the earlier runs, then the cases from
+  // first on are loaded sealed with falling scores and one rebuild queues them
+  task automatic victim_case_reset(int first);
+    int segments [$];
+    int units [$];
+    int seals [$];
+    reset_pulse(1, 0, minimum_reset());
+    configure(8);
+    for (int index = first; index < VICTIM_CASE_COUNT; index++) begin
+      foreach (victim_case_entries[VICTIM_CASE_SEGMENT + index][position])
+        board.add_victim_record(victim_case_entries[VICTIM_CASE_SEGMENT + index][position]);
+      segments.push_back(VICTIM_CASE_SEGMENT + index);
+      units.push_back(victim_case_units[VICTIM_CASE_SEGMENT + index]);
+      seals.push_back(TIMESTAMP - VICTIM_CASE_AGE - VICTIM_CASE_COUNT + index);
+    end
+    load_and_expect(segments, units, seals, segments.size());
+    send(write_packet(REG_CONTROL, 3));
+    victim_case_base = board.victim_messages - first;
+  endtask
+
+  task automatic run_victim_case(int index, output bit ok);
+    int segment;
+    int sent [$];
+    int relocated;
+    int notices;
+    string label;
+
+    segment = VICTIM_CASE_SEGMENT + index;
+    case (index)
+      VICTIM_CASE_AFTER_SPAN:  label = "page 1 left out after a span that is not live";
+      VICTIM_CASE_BEFORE_SENT: label = "pages 4 and 5 with a span that is not live";
+      VICTIM_CASE_BEFORE_LEFT: label = "page 4 left out before a span that is not live";
+      default:          label = $sformatf("page cut after the key in beat %0d", victim_cut_beats[index]);
+    endcase
+
+    // A rebuild reads all 8,192 entries before the first victim
+    victim_case_wait(VICTIM_WAIT_MESSAGE, victim_case_base + index + 1, label, ok, 2 * VICTIM_CASE_TIMEOUT);
+    if (!ok)
+      return;
+    if (board.victim_segment != segment) begin
+      fail($sformatf("%s: victim %0d announced", label, board.victim_segment));
+      ok = 0;
+      return;
+    end
+
+    case (index)
+      VICTIM_CASE_AFTER_SPAN: begin
+        sent = '{0, 2};
+        victim_case_send(segment, sent);
+        victim_case_wait(VICTIM_WAIT_DONE, board.victims_done + 1, label, ok);
+      end
+      VICTIM_CASE_BEFORE_SENT: begin
+        sent = '{4, 5};
+        victim_case_send(segment, sent);
+        victim_case_wait(VICTIM_WAIT_DONE, board.victims_done + 1, label, ok);
+      end
+      VICTIM_CASE_BEFORE_LEFT: begin
+        victim_case_skip_page(segment, 5);
+        notices = victim_error_notices();
+        sent = '{5};
+        victim_case_send(segment, sent);
+        skip_every_error(board.victims_done + 1, label, ok);
+        relocated = 0;
+        foreach (victim_case_entries[segment][position])
+          relocated += victim_case_entries[segment][position].relocated;
+        note($sformatf("%s: %0d victim error notices answered with skip, %0d of 4 live records relocated",
+                       label, victim_error_notices() - notices, relocated));
+      end
+      default: begin
+        board.expect_error(NOTE_TRUNCATED, segment, 0);
+        sent = '{0, 7};
+        victim_case_send(segment, sent);
+        victim_case_wait(VICTIM_WAIT_NOTICE, victim_error_notices() + 1, label, ok);
+        if (!ok)
+          return;
+        answer(0);
+        victim_case_wait(VICTIM_WAIT_DONE, board.victims_done + 1, label, ok);
+        if (ok && victim_case_entries[segment][victim_case_cut[segment]].relocated) begin
+          fail($sformatf("%s: record %08h relocated without its header", label,
+                         victim_case_entries[segment][victim_case_cut[segment]].where));
+          ok = 0;
+        end
+      end
+    endcase
+  endtask
+
+  // Each victim error notice is expected as it is taken on idx_ and answered
+  // with skip. The watch samples after the sinks have set idx_tready, so a
+  // notice seen there is taken on the next rising edge.
+  task automatic skip_every_error(int done_count, string label, output bit ok);
+    int limit;
+    int failures;
+    int answered;
+    victim_case_skip = 1;
+    fork
+      while (victim_case_skip) begin
+        @(negedge clk_core);
+        #0.02;
+        if (core_rst_n && s_idx_tvalid && idx_tready && s_idx_tuser == 2'(MSG_NOTICE)
+            && int'(s_idx_tdata[7:0]) >= NOTE_CRC && int'(s_idx_tdata[7:0]) <= NOTE_AXI)
+          board.expect_error(int'(s_idx_tdata[7:0]), int'(s_idx_tdata[28:16]), int'(s_idx_tdata[45:32]));
+      end
+    join_none
+    limit = core_cycle + VICTIM_CASE_TIMEOUT;
+    failures = fail_count;
+    answered = victim_error_notices();
+    while (board.victims_done < done_count && fail_count == failures && core_cycle < limit) begin
+      @(posedge clk_core);
+      if (victim_error_notices() > answered) begin
+        answered++;
+        answer(0);
+      end
+    end
+    victim_case_skip = 0;
+    ok = (board.victims_done >= done_count) && (fail_count == failures);
+    if (!ok && fail_count == failures)
+      fail($sformatf("%s: no victim done in %0d cycles", label, VICTIM_CASE_TIMEOUT));
+  endtask
+
+  // A failed case leaves its victim stopped, so the cases after it start
+  // from another core reset
+  task automatic victim_cases();
+    bit ok;
+    victim_cut_beats = '{5, 60, 200};
+    foreach (victim_cut_beats[index])
+      build_cut_header(VICTIM_CASE_SEGMENT + index, victim_cut_beats[index]);
+    build_after_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_AFTER_SPAN);
+    build_before_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_BEFORE_SENT);
+    build_before_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_BEFORE_LEFT);
+    victim_case_reset(0);
+    for (int index = 0; index < VICTIM_CASE_COUNT; index++) begin
+      run_victim_case(index, ok);
+      if (!ok && index < VICTIM_CASE_COUNT - 1)
+        victim_case_reset(index + 1);
+    end
+  endtask
