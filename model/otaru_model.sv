@@ -27,6 +27,7 @@ package otaru_model;
   localparam int          MAP_HALF_BYTES  = 16384;
   localparam logic [31:0] HOST_OLD        = 32'hFFFF_FFFF;
   localparam logic [31:0] CRC_POLY        = 32'h1EDC_6F41;
+  localparam logic [31:0] CRC_PRESET      = 32'hFFFF_FFFF;
 
   localparam int OP_PUT       = 8'h01;
   localparam int OP_WRITE     = 8'h02;
@@ -68,18 +69,21 @@ package otaru_model;
   typedef logic [63:0]  word_t;
 
   // ----------------------------------------------------------------
-  // CRC-32C, MSB first, preset zero, no final inversion
+  // CRC-32C, reflected, preset all ones, result inverted
   // ----------------------------------------------------------------
 
   logic [31:0] crc_table [256];
   bit          crc_table_ready = 0;
 
   function automatic void crc_build_table();
+    logic [31:0] reflected;
     logic [31:0] value;
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      reflected[bit_index] = CRC_POLY[31 - bit_index];
     for (int index = 0; index < 256; index++) begin
-      value = 32'(index) << 24;
+      value = 32'(index);
       for (int bit_index = 0; bit_index < 8; bit_index++)
-        value = value[31] ? ((value << 1) ^ CRC_POLY) : (value << 1);
+        value = value[0] ? ((value >> 1) ^ reflected) : (value >> 1);
       crc_table[index] = value;
     end
     crc_table_ready = 1;
@@ -88,7 +92,7 @@ package otaru_model;
   function automatic logic [31:0] crc_byte(logic [31:0] crc, logic [7:0] data);
     if (!crc_table_ready)
       crc_build_table();
-    return (crc << 8) ^ crc_table[crc[31:24] ^ data];
+    return (crc >> 8) ^ crc_table[crc[7:0] ^ data];
   endfunction
 
   // Bytes of a word go least significant first
@@ -96,6 +100,22 @@ package otaru_model;
     for (int byte_index = 0; byte_index < 8; byte_index++)
       crc = crc_byte(crc, word[8*byte_index +: 8]);
     return crc;
+  endfunction
+
+  function automatic logic [31:0] crc_of_bytes(logic [7:0] data [$]);
+    logic [31:0] crc;
+    crc = CRC_PRESET;
+    foreach (data[index])
+      crc = crc_byte(crc, data[index]);
+    return ~crc;
+  endfunction
+
+  function automatic logic [31:0] crc_of_words(word_t words [$]);
+    logic [31:0] crc;
+    crc = CRC_PRESET;
+    foreach (words[index])
+      crc = crc_word(crc, words[index]);
+    return ~crc;
   endfunction
 
   // ----------------------------------------------------------------
@@ -194,11 +214,10 @@ package otaru_model;
     endfunction
 
     function logic [31:0] compute_crc();
-      logic [31:0] result;
-      result = '0;
+      word_t body [$];
       for (int index = 0; index < words() - 1; index++)
-        result = crc_word(result, body_word(index));
-      return result;
+        body.push_back(body_word(index));
+      return crc_of_words(body);
     endfunction
 
     function word_t trailer();

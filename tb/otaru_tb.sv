@@ -1375,6 +1375,7 @@ module otaru_tb;
     for (int index = 0; index < 20; index++)
       send(new_put(index % 4, 3000));
     drain();
+    grant_waits();
   endtask
 
   // ----------------------------------------------------------------
@@ -1576,6 +1577,7 @@ module otaru_tb;
       errors += board.notices(kind);
     if (int'(board.last_readback[31:16]) != errors)
       fail($sformatf("VICTIM register counts %0d victim errors, %0d error notices were sent", board.last_readback[31:16], errors));
+    axi_read_faults();
 
     // Cut and left-out victim pages, from a core reset
     victim_cases();
@@ -1951,6 +1953,7 @@ module otaru_tb;
   endtask
 
   `include "tb/otaru_tb_directed.svh"
+  `include "tb/otaru_tb_host_cases.svh"
   `include "tb/otaru_tb_victim_cases.svh"
 
   // ----------------------------------------------------------------
@@ -1961,6 +1964,7 @@ module otaru_tb;
     int unsigned start;
     start = run_seed();
     host_random = new(start, STREAM_HOST);
+    crc_self_check();
     #0.001;
     case (test_name)
       "workload": test_workload();

@@ -82,6 +82,7 @@ module otaru_tb_axi (
 
   logic [39:0] read_address [$];
   int          read_wait [$];
+  int          read_fault [$];
   int          read_beat;
   logic [39:0] write_address [$];
   int          write_reset_mark [$];
@@ -96,6 +97,10 @@ module otaru_tb_axi (
   bit          w_stall;
   bit          ar_stall;
   int          fab_edges;
+
+  localparam int FAULT_NONE  = 0;
+  localparam int FAULT_SHORT = 1;
+  localparam int FAULT_ERROR = 2;
 
   // A core reset reaches the clk_fab side through the core synchronizer and a
   // two-stage crossing, so a write burst taken up to four clk_fab edges after
@@ -129,6 +134,7 @@ module otaru_tb_axi (
   function automatic void clear_state();
     read_address.delete();
     read_wait.delete();
+    read_fault.delete();
     read_beat = 0;
     write_address.delete();
     write_reset_mark.delete();
@@ -174,6 +180,14 @@ module otaru_tb_axi (
       check_address(s_araddr, "read");
       read_address.push_back(s_araddr);
       read_wait.push_back(axi_read_latency);
+      if (axi_read_bursts == axi_short_burst_at) begin
+        read_fault.push_back(FAULT_SHORT);
+      end else if (axi_error_burst_armed && s_araddr == axi_error_burst_address) begin
+        read_fault.push_back(FAULT_ERROR);
+        axi_error_burst_armed = 0;
+      end else begin
+        read_fault.push_back(FAULT_NONE);
+      end
       reads_outstanding++;
       if (reads_outstanding > 2)
         fail($sformatf("%0d read bursts outstanding", reads_outstanding));
@@ -182,10 +196,13 @@ module otaru_tb_axi (
     if (axi_rvalid && s_rready) begin
       axi_read_beats++;
       read_beat++;
-      if (read_beat == 16) begin
+      if ((read_fault[0] == FAULT_ERROR && read_beat == 1) || (read_fault[0] == FAULT_SHORT && read_beat == axi_short_burst_beat + 1))
+        axi_faulted_bursts++;
+      if (read_beat == 16 || (read_fault[0] == FAULT_SHORT && read_beat == axi_short_burst_beat + 1)) begin
         read_beat = 0;
         void'(read_address.pop_front());
         void'(read_wait.pop_front());
+        void'(read_fault.pop_front());
         reads_outstanding--;
       end
     end
@@ -275,6 +292,7 @@ module otaru_tb_axi (
 
   task automatic fab_drive();
     int ordinal;
+    int fault;
     axi_awready = (axi_random.range(99) < axi_ready_percent) || burst_pending;
     axi_wready = (axi_random.range(99) < axi_ready_percent) || burst_pending;
     axi_arready = (axi_random.range(99) < axi_ready_percent) || burst_pending;
@@ -284,11 +302,13 @@ module otaru_tb_axi (
         read_wait[position]--;
     if (read_address.size() != 0 && read_wait[0] == 0) begin
       ordinal = axi_read_beats + 1;
+      fault = read_fault[0];
       axi_rvalid = 1;
       axi_rid = (ordinal == axi_bad_rid_at) ? 4'h3 : 4'h0;
-      axi_rresp = (ordinal == axi_bad_rresp_at) ? 2'b10 : 2'b00;
-      axi_rdata = dram_read(read_address[0] + 40'(32 * read_beat));
-      axi_rlast = (read_beat == 15) || (ordinal == axi_bad_rlast_at);
+      axi_rresp = (ordinal == axi_bad_rresp_at || fault == FAULT_ERROR) ? 2'b10 : 2'b00;
+      axi_rdata = (fault == FAULT_ERROR) ? '0 : dram_read(read_address[0] + 40'(32 * read_beat));
+      axi_rlast = (read_beat == 15) || (ordinal == axi_bad_rlast_at)
+                  || (fault == FAULT_SHORT && read_beat == axi_short_burst_beat);
     end else begin
       axi_rvalid = 0;
       axi_rlast = 0;

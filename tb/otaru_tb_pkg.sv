@@ -37,6 +37,41 @@ package otaru_tb_pkg;
   endfunction
 
   // ----------------------------------------------------------------
+  // Record CRC against published CRC-32C values
+  // ----------------------------------------------------------------
+
+  // Check values of RFC 3720 (B.4) and of the ASCII digits 1 to 9. The
+  // counting bytes go through the word path, so the byte order of a word
+  // is checked as well.
+  function automatic void crc_self_check();
+    string       digits;
+    logic [7:0]  data [$];
+    word_t       words [$];
+    logic [31:0] result;
+
+    digits = "123456789";
+    for (int index = 0; index < digits.len(); index++)
+      data.push_back(digits[index]);
+    result = crc_of_bytes(data);
+    if (result !== 32'hE306_9283)
+      fail($sformatf("CRC-32C of \"123456789\" is %08h, expected e3069283", result));
+
+    data.delete();
+    repeat (32)
+      data.push_back(8'h00);
+    result = crc_of_bytes(data);
+    if (result !== 32'h8A91_36AA)
+      fail($sformatf("CRC-32C of 32 zero bytes is %08h, expected 8a9136aa", result));
+
+    for (int word = 0; word < 4; word++)
+      words.push_back({8'(8 * word + 7), 8'(8 * word + 6), 8'(8 * word + 5), 8'(8 * word + 4),
+                       8'(8 * word + 3), 8'(8 * word + 2), 8'(8 * word + 1), 8'(8 * word)});
+    result = crc_of_words(words);
+    if (result !== 32'h46DD_794E)
+      fail($sformatf("CRC-32C of bytes 00 to 1f is %08h, expected 46dd794e", result));
+  endfunction
+
+  // ----------------------------------------------------------------
   // Random streams
   // ----------------------------------------------------------------
 
@@ -125,6 +160,16 @@ package otaru_tb_pkg;
   int  axi_read_bursts;
   int  axi_write_bursts;
   logic [39:0] map_base_for_pack;
+
+  // Read bursts in fault. Burst number axi_short_burst_at (as counted in
+  // axi_read_bursts) ends with rlast on beat axi_short_burst_beat. Once
+  // armed, the next burst from axi_error_burst_address gets SLVERR and zero
+  // data on all 16 beats.
+  int          axi_short_burst_at    = -1;
+  int          axi_short_burst_beat  = 15;
+  logic [39:0] axi_error_burst_address;
+  bit          axi_error_burst_armed;
+  int          axi_faulted_bursts;
 
 
   // ----------------------------------------------------------------
