@@ -8,7 +8,8 @@ RTL_FILES   := rtl/otaru_pkg.sv $(filter-out rtl/otaru_pkg.sv,$(sort $(wildcard 
 SIM_MODELS  := $(sort $(wildcard tb/macros/*.sv tb/cells/*.sv))
 BENCH_FILES  = $(shell grep -v '^//' tb/bench.f 2>/dev/null)
 # Included by tb/otaru_tb.sv, so a prerequisite but not a source
-BENCH_INCLUDES := tb/otaru_tb_directed.svh tb/otaru_tb_host_cases.svh tb/otaru_tb_victim_cases.svh
+BENCH_INCLUDES := tb/otaru_tb_directed.svh tb/otaru_tb_host_cases.svh tb/otaru_tb_victim_cases.svh \
+                  tb/otaru_tb_rate.svh
 
 # Verilator build of the bench, as the sign-off tool builds it
 $(BENCH_DIR)/otaru_tb: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(BENCH_INCLUDES) tb/bench.f

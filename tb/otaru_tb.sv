@@ -975,6 +975,10 @@ module otaru_tb;
     random_puts(70, 512, 4096, keys, 3);
     wait_sent();
     drain();
+
+    // Page rate of each path alone
+    host_rate();
+    reloc_rate();
   endtask
 
 
@@ -1955,6 +1959,7 @@ module otaru_tb;
   `include "tb/otaru_tb_directed.svh"
   `include "tb/otaru_tb_host_cases.svh"
   `include "tb/otaru_tb_victim_cases.svh"
+  `include "tb/otaru_tb_rate.svh"
 
   // ----------------------------------------------------------------
   // Main
