@@ -94,7 +94,11 @@ proc centre {inst} {
 }
 
 # Within a domain, units go into vertical strips of equal flop count from west
-# to east, and each strip is walked in rows of 5 um, turning at every row.
+# to east. Each strip is walked in rows of 5 um, turning at every row, up its
+# western half and down its eastern half, so that both ends of a chain lie at
+# the south edge with the scan ports. A chain that ended at the north edge
+# left a scan output net across the die, whose far-end slew the open timer
+# reads near the kit's limit.
 set dbu [$block getDbUnitsPerMicron]
 set row_step [expr {5 * $dbu}]
 set chains {}
@@ -113,14 +117,24 @@ foreach clock {clk_core clk_fab} {
     lappend strip [lindex $entry 1]
     incr taken [llength [lindex $entry 1]]
     if {$taken >= round(double($index) * $count / $share) || $position == $last} {
-      set walk [lmap unit $strip {
+      set half [expr {[llength $strip] / 2}]
+      set up [lmap unit [lrange $strip 0 [expr {$half - 1}]] {
         lassign [centre [lindex $unit 0]] x y
         set band [expr {$y / $row_step}]
         list $band [expr {$band % 2 ? -$x : $x}] $unit
       }]
-      set walk [lsort -integer -index 1 $walk]
-      set walk [lsort -integer -index 0 $walk]
-      lappend chains [list $clock [concat {*}[lmap entry $walk {lindex $entry 2}]]]
+      set down [lmap unit [lrange $strip $half end] {
+        lassign [centre [lindex $unit 0]] x y
+        set band [expr {$y / $row_step}]
+        list [expr {-$band}] [expr {$band % 2 ? $x : -$x}] $unit
+      }]
+      set walk {}
+      foreach side [list $up $down] {
+        set side [lsort -integer -index 1 $side]
+        set side [lsort -integer -index 0 $side]
+        lappend walk {*}[lmap entry $side {lindex $entry 2}]
+      }
+      lappend chains [list $clock [concat {*}$walk]]
       set strip {}
       incr index
     }
