@@ -107,8 +107,11 @@ S2   Victim done while relocated records are  high   Half end waits for hazard p
      only in unsent frames                           drains frames and updates first              after drain)
 S3   A relocated record's CRC is known only   high   Stream and cancel: dead trailer bit and      error (crc cancel)
      after 129 beats                                 slot, no update, head freed before notice
-S4   Free-segment exhaustion hangs the block  high   Host sends only control packets from low     grant
-                                                     water until NUM_HEADS grants are held
+S4   Free-segment exhaustion hangs the block  high   Host sends only control packets from low     grant (exhausted
+                                                     water until NUM_HEADS grants are held. A     wait after a core
+                                                     head without a segment takes the first       reset)
+                                                     record of its page and holds its update
+                                                     for the grant (interface 4.1)
 S5   Slot 31 of page 16383 in segment 8191    high   That page seals after 31 records             not reachable in a
      is the host-put marker                                                                       bench run (listed)
 S6   Relocations that the index rejects stay  medium The host releases every location that        not covered

@@ -103,10 +103,13 @@ The following choices were made where the specification leaves room.
 - A segment has one page. Sealing the page also closes the segment, so an
   idle seal uses up a segment.
 - One bitmap bit covers a segment, which is coarser than a 1 KiB granule.
-- Grants enter the grant FIFO directly. On ``put_`` a grant queued behind
-  a put that waits for a segment blocks, and only the host's reserve
-  prevents that, which this size cannot show (section 4.1 of the
-  interface).
+- Grants enter the grant FIFO directly. In the RTL a head without a
+  segment takes the first record of its page and holds its update, so a
+  grant sent after that record passes. A second record to that head
+  before the grant blocks ``put_``, and the host rule of section 4.1 of
+  the interface (one record a head until NUM_HEADS grants are held after
+  a core reset, and only control packets from a low-water notice) keeps
+  that from happening. The model does not show either.
 - A head waiting for a segment while the host holds none free ends a run
   (rule ``exhausted``). Running out of segments is the host's concern.
 - The host applies an update, and sets its bit, in the cycle of the
