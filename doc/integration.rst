@@ -14,8 +14,9 @@ ps, each with its own reset, and has full scan in 32 chains. The stream
 and AXI4 ports are placed on the north edge, and the clocks, resets and
 scan ports on the south edge. The ports are specified in doc/interface.rst
 and the design in doc/spec.rst. Figures of the final layout are those of
-the sign-off run of commit 08e2d06 (runs/signoff_heap_row.rst), which
-gave SIGNOFF PASS.
+the sign-off run of commit e38c505, the layout of 18b79fb
+(runs/six_mends.rst), which failed one item of its clocks check: 74.2 ps
+of clock slew at TT against 60 ps at one register's clock pin.
 
 1 Outline and pins
 ==================
@@ -28,12 +29,12 @@ The outline of the final layout is given below.
 ==================== ====================================================
 Item                 Value
 ==================== ====================================================
-Die                  389.232 x 230.850 um, lower-left
+Die                  390.906 x 231.930 um, lower-left
                      corner at (0, 0)
-Core                 384.912 x 226.530 um,
+Core                 386.586 x 227.610 um,
                      lower-left corner at (2.160, 2.160)
                      um
-Core utilization     66.9% (cells, taps and macros)
+Core utilization     67% (cells, taps and macros)
 SRAM macros          24, all upright (doc/spec.rst section 3)
 Signal pins          1,747 (1,677 north, 70 south, none east or west)
 Supply pins          VDD and VSS on M9 and M8 (section 3.2)
@@ -52,15 +53,16 @@ pin list view otaru_pins.csv (section 9) gives every pin with its edge,
 layer and centre.
 
 The stretch and pitch of each edge are listed below. Pins on one layer are
-twice the pitch apart.
+twice the pitch apart. Each pin centre is its even place rounded to a
+track of its layer, within 0.07 um.
 
 ====== ===== ==================================== ======================
 Edge   Pins  Stretch                              Pitch
 ====== ===== ==================================== ======================
-North  1,677 whole edge less 3 um at each corner  0.2285
+North  1,677 whole edge less 3 um at each corner  0.2295
                                                   um
-South  70    x = 244.332 to        0.405
-             272.272 um              um
+South  70    x = 244.332 to        0.428
+             273.872 um              um
 ====== ===== ==================================== ======================
 
 The north edge holds the interfaces of doc/interface.rst section 1.2 in
@@ -189,9 +191,10 @@ The sign-off IR check feeds each net at four points along each of its M9
 straps under each of its pads, at 2 and 6 um either side of the pad
 centre. flow/power_feeds.py takes these from the final DEF into
 signoff/otaru_power.toml, 112 points on VDD and 112 on VSS. At the
-sign-off power of 164.4 mW the drop was 1.67% (11.7 mV) on VDD at a heap macro and 1.51% (10.6 mV)
-on VSS at the south-west frame macro, and at 1.25 times full load 2.08%
-and 1.89% (doc/ir_vdd.png, doc/ir_vss.png, from ``make ir-map``).
+sign-off power of 166 mW the drop was 1.67% (11.7 mV) on VDD at a heap
+macro and 1.56% (10.9 mV) on VSS at the south-west frame macro, and at
+1.25 times full load 2.09% and 1.94% (doc/ir_vdd.png, doc/ir_vss.png,
+from ``make ir-map``).
 
 4 Port timing
 =============
@@ -234,10 +237,9 @@ SRAMs. The outputs axi_awid, axi_arid, axi_awlen, axi_arlen, axi_awsize,
 axi_arsize, axi_awburst, axi_arburst, axi_wdata and bits 8 to 0 of
 axi_awaddr and axi_araddr are constant (signoff/otaru.toml).
 
-With these budgets the final layout has a worst setup slack of
-+30.1 ps in func and +425.4 ps in
-shift at SS, and a worst hold slack of +11.9 ps over both
-corners and modes.
+With these budgets the final layout has a worst setup slack of +56.4 ps
+in func and +473.4 ps in shift at SS, and a worst hold slack of +5.2 ps
+over both corners and modes.
 
 5 Clocks
 ========

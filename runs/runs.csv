@@ -56,3 +56,5 @@ record_1_1,be544af,signoff,28.7,0,12.4,,,59184
 release_1_1,b529fef,signoff,28.7,0,12.4,,,59184
 eco_slew_audit,569b18b,eco,20.0,0.0,13.5,,0,59184
 release_1_1_b,1133301,signoff,28.9,0,12.4,,,59184
+six_mends_eco,18b79fb,eco,43.8,0.0,12.4,,0,59303
+six_mends_signoff,e38c505,signoff,56.4,0,5.2,,,59303

@@ -93,3 +93,71 @@ core's north edge. The buffer that the pass put halfway left two opens
 that the incremental route did not close. The scan chains now walk up the
 western half of their strip and down the eastern half, so both ends of
 every chain lie at the south edge with the scan ports.
+
+The second layout, of 18b79fb, closed its stages: global route with
+1,019 tracks over the adjusted capacity and no edge full, detailed
+routing with 0 markers, and the ECO stage with 0 markers, no pin over
+313 ps by the open timer and no V0 crossing. Its lines::
+
+  route: global route 1019 tracks over the adjusted capacity, 0 edges full, worst setup slack 22.9 ps
+  route: 0 DRC markers
+  eco: slew pass 1, 0 pins over 313 ps by the open timer
+  eco: 0 DRC markers
+  eco: after, worst setup 43.8 ps, worst hold 12.4 ps, 0 slew violations
+
+4 Sign-off
+==========
+
+``make signoff SIGNOFF_JOBS=6 THREADS=8 SIGNOFF_ARGS=--record`` ran on
+e38c505 (the layout of 18b79fb and its power feeds). The checks that had
+ended when this record was written are below; the rest were still
+running.
+
+============= ======== ===================================================
+Check         Verdict  Figure or item
+============= ======== ===================================================
+slack         pass     setup +56.4 ps (func SS), hold +5.2 ps (FF), 45 of
+                       45 items
+electrical    pass     worst slew 300.4 ps of 320 ps (_09795_/A)
+ir            pass     1.67% (11.7 mV) on VDD, 1.56% (10.9 mV) on VSS
+clocks        fail     14 of 16: clock slew 74.2 ps against 60 ps at TT,
+                       in func and shift, at u_put_ingress.ready_reg CLK
+bench         pass     16 of 16; bench_host_page_cycles 533,
+                       bench_reloc_page_cycles 539, bench_page_cycles 512
+lock, design, pass     all items
+size,
+structure,
+placement,
+equiv,
+crossings,
+lvs,
+coverage,
+grid, power,
+rtl,
+parasitics,
+corners,
+exceptions,
+constrained,
+sdc
+============= ======== ===================================================
+
+The clock slew miss comes from the tree repair's lift of late port
+registers (flow/cts_repair.tcl). ready_reg, clocked ahead of the put
+ingress gate, was over 35 ps late and was moved to the input net of its
+leaf buffer, one level up, although it stands 28.5 um from that buffer.
+The branch that it hangs on the upper net, which already runs about 114
+um from its BUFx12f driver, gives 74.2 ps at the pin. A guard that keeps a
+register more than 20 um from its leaf buffer where it is was tried in a
+layout of its own: ready_reg then stayed 47.1 ps late by the tree stage's
+estimate, against 47.6 ps allowed at sign-off, and the layout stopped in
+the ECO stage. There the slew pass put a buffer on load_slew32836/A at
+313.18 ps, and the incremental route again left two opens on the pass's
+nets, as in the first layout. The guard was not kept. Both are open: the
+lift needs a rule that bounds the clock slew it causes, and the slew
+pass's incremental route needs to close the nets that it rebuffers.
+
+A weakness seen in the runs: in the four-state simulator every bench run
+stops with the assertions tag_queue_bounded (put_ingress) and
+no_overflow (index_egress) failing at 476 ns, before the core reset
+reaches them, because ``disable iff (rst)`` does not hold while rst is
+still unknown. Verilator starts from known values and does not show it.
