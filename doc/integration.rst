@@ -191,7 +191,7 @@ The sign-off IR check feeds each net at four points along each of its M9
 straps under each of its pads, at 2 and 6 um either side of the pad
 centre. flow/power_feeds.py takes these from the final DEF into
 signoff/otaru_power.toml, 112 points on VDD and 112 on VSS. At the
-sign-off power of 166 mW the drop was 1.67% (11.7 mV) on VDD at a heap
+sign-off power of 166.4 mW the drop was 1.67% (11.7 mV) on VDD at a heap
 macro and 1.56% (10.9 mV) on VSS at the south-west frame macro, and at
 1.25 times full load 2.09% and 1.94% (doc/ir_vdd.png, doc/ir_vss.png,
 from ``make ir-map``).
@@ -409,7 +409,7 @@ relocation, the rebuild and the heap are busy in 0.49, 0.56, 1.00 and
 cycle bounds the beats that the heads take from both streams. The
 partial window opens after 1,000 put beats, and the idle window of 2,500
 cycles opens after 1,000 quiet cycles. The sign-off power check, on the
-workload run, gave 164.4 mW: 32.0 mW of cells, 50.3 mW that the macros'
+workload run, gave 166.4 mW: 34.3 mW of cells, 50.1 mW that the macros'
 own Liberty views give (mostly clock pin energy), and 82.0 mW of the SRAM
 estimate at one access per cycle.
 

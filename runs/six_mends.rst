@@ -110,8 +110,9 @@ routing with 0 markers, and the ECO stage with 0 markers, no pin over
 
 ``make signoff SIGNOFF_JOBS=6 THREADS=8 SIGNOFF_ARGS=--record`` ran on
 e38c505 (the layout of 18b79fb and its power feeds). The checks that had
-ended when this record was written are below; gatesim, goals and record
-were still running.
+ran are below. The run ended SIGNOFF FAIL with 26 checks passed, clocks
+failed and goals open, and wrote its figures to runs/signoff.csv (power
+166.42 mW, 80,213 synthesized cells, die 90,663 um2).
 
 ============= ======== ===================================================
 Check         Verdict  Figure or item
@@ -125,6 +126,10 @@ clocks        fail     14 of 16: clock slew 74.2 ps against 60 ps at TT,
 bench         pass     16 of 16; bench_host_page_cycles 533,
                        bench_reloc_page_cycles 539, bench_page_cycles 512
 drc           pass     3 of 3, on 192 of the die's 960 windows
+gatesim       pass     24 of 24
+goals         open     2 of 4: bench_host_page_cycles 533 and
+                       bench_reloc_page_cycles 539 against 512, both
+                       listed in signoff/pending
 mutants       pass     2 of 2; survivors 5, 22, 29 (all), 93, 108
                        (control); 24 and 26 set aside and redrawn
 lock, design, pass     all items
