@@ -179,15 +179,51 @@ set registers [port_registers]
 set arrivals [port_arrivals $registers]
 report_port_skew $arrivals before
 
-# Early registers get a delay buffer on their clock pin, and late ones move to
-# the input net of their leaf buffer, one tree level up. Only registers over
-# 35 ps off the mean are moved, inside the 5% of the period (47.6 ps on
-# clk_core) that sign-off allows. A window of 20 ps delayed 1,284 registers,
-# moved the mean itself by 2 ps and cost 260 ps of setup slack, and a second
-# and third pass raised the same bank gates again and left put registers
-# 190 ps late.
+# A late register is lifted to the input net of its leaf buffer, one level
+# up, only when the estimate of the lifted wires brings it over 5 ps nearer
+# the mean and leaves at most 60 ps of slew at its clock pin at the slow
+# corner; else it stays. Lifted without this test, u_put_ingress.ready_reg,
+# 28.5 um from its leaf buffer, hung on a 114 um net: the estimate put it
+# 4.8 ps later than before, with 163.6 ps of slew, and sign-off read 74.2 ps
+# of slew at TT against its limit of 60 ps. A new leaf buffer beside a tree
+# net nearer the mean was tried as well: no other net of the ungated tree
+# within 80 um of that register arrives within 140 ps of the mean, and the
+# three nets tried gave 258 to 693 ps of slew, so that remedy was not kept.
+set lift_slew 60.0
+set lift_gain 5.0
+proc lift_if_earlier {iterm mean} {
+  set name [get_full_name [sta::db_to_sta_pin $iterm]]
+  set home [$iterm getNet]
+  set leaf [driver_of $home]
+  set before [rise_arrival $iterm]
+  $iterm disconnect
+  $iterm connect [[$leaf findITerm A] getNet]
+  estimate_parasitics -placement
+  set after [rise_arrival $iterm]
+  set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+  if {$slew <= $::lift_slew && abs($after - $mean) < abs($before - $mean) - $::lift_gain} {
+    puts [format "cts: %s lifted, %.1f ps off the mean, was %.1f, slew %.1f ps" $name \
+      [expr {$after - $mean}] [expr {$before - $mean}] $slew]
+    return 1
+  }
+  $iterm disconnect
+  $iterm connect $home
+  estimate_parasitics -placement
+  puts [format "cts: %s stays %.1f ps off the mean; lifted it read %.1f ps off, slew %.1f ps" $name \
+    [expr {$before - $mean}] [expr {$after - $mean}] $slew]
+  incr ::kept
+  return 0
+}
+
+# Early registers get a delay buffer on their clock pin, and late ones are
+# lifted as above. Only registers over 35 ps off the mean are moved, inside
+# the 5% of the period (47.6 ps on clk_core) that sign-off allows. A window
+# of 20 ps delayed 1,284 registers, moved the mean itself by 2 ps and cost
+# 260 ps of setup slack, and a second and third pass raised the same bank
+# gates again and left put registers 190 ps late.
 set window 35
 set delayed 0
+set kept 0
 set lifted 0
 dict for {clock pins} $arrivals {
   set mean $::register_mean($clock)
@@ -203,21 +239,27 @@ dict for {clock pins} $arrivals {
       if {$leaf eq ""} continue
       # A register behind a bank clock gate is lifted by raising the gate's
       # own clock pin, once, which moves its whole group earlier
+      set gate_raised 0
       if {[string match ICG* [[$leaf getMaster] getName]] && ![info exists raised_gate($leaf)]} {
         set raised_gate($leaf) 1
+        set gate_raised 1
         set iterm [$leaf findITerm CLK]
         set leaf [driver_of [$iterm getNet]]
         if {$leaf eq ""} continue
       }
       if {![string match BUF* [[$leaf getMaster] getName]]} continue
-      set upper [[$leaf findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $upper
-      incr lifted
+      if {$gate_raised} {
+        set upper [[$leaf findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $upper
+        incr lifted
+        continue
+      }
+      incr lifted [lift_if_earlier $iterm $mean]
     }
   }
 }
-puts "cts: $delayed early port registers delayed, $lifted late ones lifted a level"
+puts "cts: $delayed early port registers delayed, $lifted late ones lifted a level, $kept kept"
 estimate_parasitics -placement
 set arrivals [port_arrivals $registers]
 report_port_skew $arrivals after
