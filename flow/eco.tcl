@@ -551,6 +551,14 @@ proc buffer_far_loads {over} {
         dict set ::dropped [[$iterm getNet] getName] 1
       }
     }
+    # As at a mended cell, the wires already in place around the new buffer
+    # and the load took every track at their pins: a buffer routed with its
+    # two nets alone left one open at its input and one at the load's pin
+    # (scan_out_gated_1 and the net to load_slew32836/A). The signal nets
+    # within 1 um of both lose their wires and are routed with them.
+    set reach [$::block getDbUnitsPerMicron]
+    drop_around $inst $reach
+    drop_around [[sta::sta_to_db_pin $pin] getInst] $reach
     puts [format "eco: slew %s at %s ps, buffer %s %.1f um from halfway" $name $slew [$inst getName] \
       [expr {double($moved) / [$::block getDbUnitsPerMicron]}]]
     incr count
