@@ -7,6 +7,8 @@
   // ----------------------------------------------------------------
 
   localparam int GRANT_WAIT_CYCLES = 4000;
+  localparam int REBUILD_CYCLES    = 40000;
+  localparam int STALE_AGE         = 10;
 
   // Fails when the host's packets are not all taken and every read answered
   // within the time given
@@ -36,6 +38,18 @@
                      what, key, board.index[key], segment));
   endtask
 
+  // Fails when an update for one of the keys has not come within the time given
+  task automatic wait_indexed(word_t keys [$], string what);
+    int limit;
+    limit = core_cycle + GRANT_WAIT_CYCLES;
+    foreach (keys[index]) begin
+      while (!board.index.exists(keys[index]) && core_cycle < limit)
+        @(posedge clk_core);
+      if (!board.index.exists(keys[index]))
+        fail($sformatf("%s: no update for key %016h", what, keys[index]));
+    end
+  endtask
+
   // After a core reset the host sends one record to each head that holds no
   // segment, and grants a segment once the exhausted notice has come
   task automatic grant_waits();
@@ -44,6 +58,8 @@
     int    first_segment;
     int    second_segment;
     bit    through;
+    word_t keys [$];
+    int    old_segments [$];
 
     // Head 0 with no grant held
     reset_pulse(1, 0, minimum_reset());
@@ -81,6 +97,47 @@
       check_waiting_record(second_key, second_segment, "head 1 waiting for a grant");
       drain();
     end
+
+    // Every head holds a segment before the reset. Twice NUM_HEADS grants
+    // keep the FIFO from low water, so the puts may follow at once.
+    reset_pulse(1, 0, minimum_reset());
+    send(write_packet(REG_TIME, TIMESTAMP));
+    grant(2 * num_heads);
+    for (int head = 0; head < num_heads; head++) begin
+      keys.push_back(new_key());
+      send(put(keys[head], head, 300));
+    end
+    wait_indexed(keys, "heads before the reset");
+    foreach (keys[head])
+      if (board.index.exists(keys[head]))
+        old_segments.push_back(location_segment(board.index[keys[head]]));
+
+    // The segments held before the reset are loaded sealed one unit below
+    // u = 255, so any unit added to one drops its score to 0 and the
+    // rebuild leaves it out. The waiting records must add theirs to their
+    // grants only.
+    reset_pulse(1, 0, minimum_reset());
+    send(write_packet(REG_TIME, TIMESTAMP));
+    foreach (old_segments[index])
+      send(load_packet(old_segments[index], (255 << 14) - 1, TIMESTAMP - STALE_AGE));
+    keys.delete();
+    for (int head = 0; head < num_heads; head++) begin
+      keys.push_back(new_key());
+      send(put(keys[head], head, 300));
+    end
+    wait_notice(NOTE_EXHAUSTED, 1, 6000);
+    grant(num_heads);
+    wait_indexed(keys, "heads waiting after a reset");
+
+    send(write_packet(REG_CONTROL, 2));
+    wait_sent();
+    wait_cycles(REBUILD_CYCLES);
+    send(read_packet(REG_STATUS));
+    wait_readbacks();
+    if (int'(board.last_readback[15:8]) != old_segments.size())
+      fail($sformatf("%0d heap entries after the rebuild, expected %0d, one for each segment held before the reset, to which no waiting record may add units",
+                     board.last_readback[15:8], old_segments.size()));
+    drain();
   endtask
 
   // ----------------------------------------------------------------
