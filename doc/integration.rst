@@ -14,9 +14,9 @@ ps, each with its own reset, and has full scan in 32 chains. The stream
 and AXI4 ports are placed on the north edge, and the clocks, resets and
 scan ports on the south edge. The ports are specified in doc/interface.rst
 and the design in doc/spec.rst. Figures of the final layout are those of
-the sign-off run of commit e38c505, the layout of 18b79fb
-(runs/six_mends.rst), which failed one item of its clocks check: 74.2 ps
-of clock slew at TT against 60 ps at one register's clock pin.
+the sign-off run of commit b6a7bde, the layout of 4b3cb6e
+(runs/six_mends.rst, section 5), whose only open check is the goals of
+the single-path page rates.
 
 1 Outline and pins
 ==================
@@ -191,9 +191,9 @@ The sign-off IR check feeds each net at four points along each of its M9
 straps under each of its pads, at 2 and 6 um either side of the pad
 centre. flow/power_feeds.py takes these from the final DEF into
 signoff/otaru_power.toml, 112 points on VDD and 112 on VSS. At the
-sign-off power of 166.4 mW the drop was 1.67% (11.7 mV) on VDD at a heap
+sign-off power of 166.6 mW the drop was 1.67% (11.7 mV) on VDD at a heap
 macro and 1.56% (10.9 mV) on VSS at the south-west frame macro, and at
-1.25 times full load 2.09% and 1.94% (doc/ir_vdd.png, doc/ir_vss.png,
+1.25 times full load 2.09% and 1.95% (doc/ir_vdd.png, doc/ir_vss.png,
 from ``make ir-map``).
 
 4 Port timing
@@ -237,8 +237,8 @@ SRAMs. The outputs axi_awid, axi_arid, axi_awlen, axi_arlen, axi_awsize,
 axi_arsize, axi_awburst, axi_arburst, axi_wdata and bits 8 to 0 of
 axi_awaddr and axi_araddr are constant (signoff/otaru.toml).
 
-With these budgets the final layout has a worst setup slack of +56.4 ps
-in func and +473.4 ps in shift at SS, and a worst hold slack of +5.2 ps
+With these budgets the final layout has a worst setup slack of +54.1 ps
+in func and +473.2 ps in shift at SS, and a worst hold slack of +12.7 ps
 over both corners and modes.
 
 5 Clocks
@@ -258,10 +258,10 @@ clk_fab   700 MHz    1428 ps   5000 ps   AXI4 bursts, and the clk_fab halves of
 ========= ========== ========= ========= ======================================
 
 The setup uncertainty is 30 ps and the hold uncertainty 8 ps in both
-modes. At SS the mean arrival at the port registers is
-382 ps after the clk_core pin and
-290 ps after the clk_fab pin, and the port registers
-lie within 50 ps of that mean.
+modes. At SS the mean arrival at the registers is 397 ps after the
+clk_core pin and 277 ps after the clk_fab pin. The port registers lie
+within 43 ps of that mean on clk_core (u_put_ingress.ready_reg, the
+latest) and within 7 ps on clk_fab, against 5% of each period.
 
 The two clocks are asynchronous and may come from unrelated sources. The
 paths between them are the crossings listed below (rtl/axi_master.sv).
@@ -409,7 +409,7 @@ relocation, the rebuild and the heap are busy in 0.49, 0.56, 1.00 and
 cycle bounds the beats that the heads take from both streams. The
 partial window opens after 1,000 put beats, and the idle window of 2,500
 cycles opens after 1,000 quiet cycles. The sign-off power check, on the
-workload run, gave 166.4 mW: 34.3 mW of cells, 50.1 mW that the macros'
+workload run, gave 166.6 mW: 34.5 mW of cells, 50.1 mW that the macros'
 own Liberty views give (mostly clock pin energy), and 82.0 mW of the SRAM
 estimate at one access per cycle.
 

@@ -58,3 +58,5 @@ eco_slew_audit,569b18b,eco,20.0,0.0,13.5,,0,59184
 release_1_1_b,1133301,signoff,28.9,0,12.4,,,59184
 six_mends_eco,18b79fb,eco,43.8,0.0,12.4,,0,59303
 six_mends_signoff,e38c505,signoff,56.4,0,5.2,,,59303
+slew_mends_eco,4b3cb6e,eco,43.4,0.0,13.8,,0,59446
+slew_mends_signoff,b6a7bde,signoff,54.1,0,12.7,,,59446

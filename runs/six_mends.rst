@@ -162,16 +162,13 @@ layout of its own: ready_reg then stayed 47.1 ps late by the tree stage's
 estimate, against 47.6 ps allowed at sign-off, and the layout stopped in
 the ECO stage. There the slew pass put a buffer on load_slew32836/A at
 313.18 ps, and the incremental route again left two opens on the pass's
-nets, as in the first layout. The guard was not kept. Both are open: the
-lift needs a rule that bounds the clock slew it causes, and the slew
-pass's incremental route needs to close the nets that it rebuffers.
+nets, as in the first layout. The guard was not kept. Both are mended in section 5.
 
-Survivor 29 is new and comes from the grant-wait mend: with
-``!hold_now`` stuck at 1 in a head's segment-table push, a held record's
-units are added at its last beat as well as when its update leaves, and
-no bench case reads the live count of a segment after a grant wait. It
-needs a case that reads that count (a segment load or the victim's
-score), which this session did not add. Survivors 22 and 93 are the
+Survivor 29 came from the grant-wait mend: with ``!hold_now`` stuck at 1
+in a head's segment-table push, a held record's units are added at its
+last beat as well as when its update leaves, and no bench case read the
+live count of a segment after a grant wait. Section 5 gives the case
+that answers it. Survivors 22 and 93 are the
 clock-gate enables that the unit proofs answer, and 108 is the older-page
 table select that tb/pool_select_check.sv answers (109 in the release
 run). Survivor 5, a heap level's vacancy update, was not looked into.
@@ -181,3 +178,83 @@ stops with the assertions tag_queue_bounded (put_ingress) and
 no_overflow (index_egress) failing at 476 ns, before the core reset
 reaches them, because ``disable iff (rst)`` does not hold while rst is
 still unknown. Verilator starts from known values and does not show it.
+
+5 Clock slew, slew pass and survivor 29
+=======================================
+
+The tree repair now times each lift of a late port register on the
+estimated wires and keeps it only when the register comes over 5 ps
+nearer the mean with at most 60 ps of clock slew at its pin at the slow
+corner (fc0351f). On the tree of the layout above, lifting ready_reg read
+51.9 ps off the mean against 47.1 ps unlifted, with 163.6 ps of slew, so
+the register stays::
+
+  cts: u_put_ingress.ready_reg$_SDFF_PP0_/CLK stays 47.1 ps off the mean; lifted it read 51.9 ps off, slew 163.6 ps
+  cts: 0 early port registers delayed, 0 late ones lifted a level, 1 kept
+
+A new leaf buffer fed from another tree net was tried as a remedy as
+well. No other net of the ungated tree within 80 um of that register
+arrives within 140 ps of the mean, and the three nets tried gave 258 to
+693 ps of slew, so it was not kept.
+
+The ECO stage's slew pass now drops the wires of the signal nets within
+1 um of the buffer that it adds and of the load, and routes them with the
+buffer's two nets, as the V0 mending does (4b3cb6e). On the route
+database of the guarded layout of section 4, which had stopped at the
+two opens, the stage then closed::
+
+  eco: slew load_slew32836/A at 313.18 ps, buffer slew_audit35311 0.1 um from halfway
+  eco: 0 router markers left after mending
+  eco: slew pass 2, 0 pins over 313 ps by the open timer
+  eco: 0 DRC markers
+  eco: after, worst setup 43.4 ps, worst hold 13.8 ps, 0 slew violations
+
+The block was then laid out again from the clock tree stage
+(``make final THREADS=8``, 26 minutes). Placement and synthesis were
+unchanged, and the layout repeated the guarded one stage for stage: clock
+tree setup +17.1 ps and hold +10.0 ps by the estimate, global route with
+389 tracks over the adjusted capacity and no edge full, 0 detailed
+routing markers, and the ECO stage above.
+
+The grant run has a third phase for survivor 29 (b6a7bde). Every head
+first holds a segment, with twice NUM_HEADS grants so that the FIFO stays
+above low water. After a core reset those segments are loaded sealed,
+one unit below u = 255, so that they score 10 while a single unit more
+gives score 0. Each head then gets one put with no grant held and its
+grant after the exhausted notice, and a rebuild must count one heap entry
+for each loaded segment. On a fast build the run passes on this RTL, and
+with the mutant written into head 2, as the sign-off draws it, it stops
+with "cycle 71358: 2 heap entries after the rebuild, expected 3".
+
+``make signoff SIGNOFF_JOBS=6 THREADS=8 SIGNOFF_ARGS=--record`` then ran
+on b6a7bde, the layout of 4b3cb6e with the grant run's new phase, in 3 h
+28 min. It ended SIGNOFF OPEN with 27 checks passed and only goals open,
+on the two listed single-path misses, and wrote its figures to
+runs/signoff.csv (power 166.62 mW, 80,213 synthesized cells, die
+90,663 um2). The table compares it with the run of e38c505 in section 4.
+
+============ ============================== ==============================
+Check        e38c505                        b6a7bde
+============ ============================== ==============================
+slack        setup +56.4 ps (func SS), hold setup +54.1 ps (func SS), hold
+             +5.2 ps (FF)                   +12.7 ps (FF)
+electrical   300.4 ps of 320 ps             308.0 ps of 320 ps (SS)
+clocks       fail, slew 74.2 ps at TT       pass, slew 25.3 ps at TT;
+                                            ready_reg 42.9 ps off the mean
+                                            at SS, 47.6 ps allowed
+ir           1.67% VDD, 1.56% VSS           1.67% VDD, 1.56% VSS
+power        166.42 mW                      166.62 mW
+mutants      survivors 5, 22, 29, 93, 108   survivors 5, 22, 93, 108
+gatesim      24 of 24                       24 of 24
+bench        16 of 16                       16 of 16
+goals        open, 533 and 539              open, 533 and 539
+drc, lvs,    pass                           pass
+routing
+============ ============================== ==============================
+
+The port skew of ready_reg, unlifted, is the tightest clock figure: 42.9
+ps at SS, 38.8 ps at TT and 37.0 ps at FF against 47.6 ps, where the
+lifted register of e38c505 read 18.2 ps at SS. The estimate of the tree
+stage put it at 47.1 ps, so that stage overstates the long clock wires
+that the router lays on M4 to M7. The weakness of the four-state
+simulator in section 4 stands.
