@@ -388,24 +388,26 @@ Idle       ``+test=idle``     configured, then 4,000 cycles with no traffic
 ========== ================== ==========================================================
 
 The power in each workload window is listed below in mW, from
-checks/power.py on the final layout of 08e2d06 (``make checks``). The
+checks/power.py on the final layout of 4b3cb6e (``make checks`` after the
+sign-off run of b6a7bde). The
 SRAM part is an estimate (section 10).
 
 ============ ==================== ====================== ====================
 Power        Full load            Partial                Idle
 ============ ==================== ====================== ====================
-Cells        32.43                8.36                   1.12
-SRAM         14.05                2.91                   0.00
-Total        46.47                11.27                  1.12
-Cell share   100%                 25.8%                  3.4%
+Cells        34.94                8.51                   0.94
+SRAM         14.17                2.71                   0.00
+Total        49.12                11.23                  0.94
+Cell share   100%                 24.4%                  2.7%
 ============ ==================== ====================== ====================
 
 The cell share is the standard-cell power against that of full load, which
 may be at most 40% for the partial workload and 15% for idle
-(checks/power.py). The full-load window of 8,000 cycles opens 8 cycles after
-a heap rebuild is requested while puts and relocation run, and puts,
-relocation, the rebuild and the heap are busy in 0.49, 0.56, 1.00 and
-0.95 of its cycles (runs/power_window.rst), since page egress at one beat a
+(checks/power.py). The full-load window, 7,754 cycles in this run, opens
+8 cycles after a heap rebuild is requested while puts and relocation run,
+and puts, relocation, the rebuild and the heap are busy in 0.52, 0.61,
+1.00 and 0.95 of its cycles (runs/power_window.rst gives how the window
+was chosen), since page egress at one beat a
 cycle bounds the beats that the heads take from both streams. The
 partial window opens after 1,000 put beats, and the idle window of 2,500
 cycles opens after 1,000 quiet cycles. The sign-off power check, on the

@@ -258,3 +258,9 @@ lifted register of e38c505 read 18.2 ps at SS. The estimate of the tree
 stage put it at 47.1 ps, so that stage overstates the long clock wires
 that the router lays on M4 to M7. The weakness of the four-state
 simulator in section 4 stands.
+
+``make checks``, which the sign-off target runs after it, passed all
+eight of the project's own checks on this layout: scan_shift (32 chains,
+22,406 flops, 0 mismatches), reset_x, sram_idle, gated_flops (99.8%),
+slvt_share (0%), utilization (67.2% final), and idle and partial power
+at 2.7% and 24.4% of full load (34.94 mW of cells).
