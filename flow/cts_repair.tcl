@@ -179,16 +179,11 @@ set registers [port_registers]
 set arrivals [port_arrivals $registers]
 report_port_skew $arrivals before
 
-# A late register is lifted to the input net of its leaf buffer, one level
-# up, only when the estimate of the lifted wires brings it over 5 ps nearer
-# the mean and leaves at most 60 ps of slew at its clock pin at the slow
-# corner; else it stays. Lifted without this test, u_put_ingress.ready_reg,
-# 28.5 um from its leaf buffer, hung on a 114 um net: the estimate put it
-# 4.8 ps later than before, with 163.6 ps of slew, and sign-off read 74.2 ps
-# of slew at TT against its limit of 60 ps. A new leaf buffer beside a tree
-# net nearer the mean was tried as well: no other net of the ungated tree
-# within 80 um of that register arrives within 140 ps of the mean, and the
-# three nets tried gave 258 to 693 ps of slew, so that remedy was not kept.
+# A late register is lifted to the input net of its leaf buffer only when
+# the estimated wires bring it over 5 ps nearer the mean with at most 60 ps
+# of clock slew at its pin. Far from its leaf buffer, a lifted register
+# hangs a long branch on the upper net, and its slew can pass the 60 ps at
+# TT that sign-off allows.
 set lift_slew 60.0
 set lift_gain 5.0
 proc lift_if_earlier {iterm mean} {

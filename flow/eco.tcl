@@ -551,11 +551,9 @@ proc buffer_far_loads {over} {
         dict set ::dropped [[$iterm getNet] getName] 1
       }
     }
-    # As at a mended cell, the wires already in place around the new buffer
-    # and the load took every track at their pins: a buffer routed with its
-    # two nets alone left one open at its input and one at the load's pin
-    # (scan_out_gated_1 and the net to load_slew32836/A). The signal nets
-    # within 1 um of both lose their wires and are routed with them.
+    # The wires in place can take every track at the pins of the new buffer
+    # and of the load, as at a mended cell, so the signal nets within 1 um
+    # of both are routed again with the buffer's own nets
     set reach [$::block getDbUnitsPerMicron]
     drop_around $inst $reach
     drop_around [[sta::sta_to_db_pin $pin] getInst] $reach
