@@ -259,6 +259,12 @@ stage put it at 47.1 ps, so that stage overstates the long clock wires
 that the router lays on M4 to M7. The weakness of the four-state
 simulator in section 4 stands.
 
+The layout was made once more at 776ae4d, whose flow differs from
+4b3cb6e only in comments, with ``make final THREADS=8`` from the clock
+tree stage (25 min). Its clock tree, ECO and final DEFs are byte-identical
+to those signed off (final DEF sha256 f5ceab6d...), so the run above
+stands for that commit's flow too.
+
 ``make checks``, which the sign-off target runs after it, passed all
 eight of the project's own checks on this layout: scan_shift (32 chains,
 22,406 flops, 0 mismatches), reset_x, sram_idle, gated_flops (99.8%),
