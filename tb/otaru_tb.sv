@@ -40,13 +40,13 @@ module otaru_tb;
   logic         idx_tready = 1;
 
   logic [255:0] page_tdata;
-  logic [26:0]  page_tuser;
+  logic [36:0]  page_tuser;
   logic         page_tlast;
   logic         page_tvalid;
   logic         page_tready = 1;
 
   logic [255:0] vic_tdata = '0;
-  logic [26:0]  vic_tuser = '0;
+  logic [36:0]  vic_tuser = '0;
   logic         vic_tlast = 0;
   logic         vic_tvalid = 0;
   logic         vic_tready;
@@ -152,7 +152,7 @@ module otaru_tb;
   logic [1:0]   s_idx_tuser;
   logic         s_idx_tvalid;
   logic [255:0] s_page_tdata;
-  logic [26:0]  s_page_tuser;
+  logic [36:0]  s_page_tuser;
   logic         s_page_tlast;
   logic         s_page_tvalid;
   logic         s_vic_tready;
@@ -160,7 +160,7 @@ module otaru_tb;
   bit           page_stall;
 
   page_image   page_current;
-  logic [26:0] page_current_address;
+  logic [36:0] page_current_user;
   int          page_beat_count;
   int          page_first_cycle;
 
@@ -273,7 +273,7 @@ module otaru_tb;
       if (vic_current != null) begin
         vic_tvalid = 1;
         vic_tdata = vic_current.image.beats[vic_index];
-        vic_tuser = vic_current.address;
+        vic_tuser = {vic_current.carried, vic_current.address};
         vic_tlast = (vic_index == vic_current.beats - 1);
       end else begin
         vic_tvalid = 0;
@@ -337,10 +337,10 @@ module otaru_tb;
   task automatic page_beat_taken();
     if (page_beat_count == 0) begin
       page_current = new();
-      page_current_address = s_page_tuser;
+      page_current_user = s_page_tuser;
       page_first_cycle = core_cycle;
-    end else if (s_page_tuser !== page_current_address) begin
-      fail($sformatf("page_tuser changed from %07h to %07h within a page", page_current_address, s_page_tuser));
+    end else if (s_page_tuser !== page_current_user) begin
+      fail($sformatf("page_tuser changed from %010h to %010h within a page", page_current_user, s_page_tuser));
     end
     page_current.beats[page_beat_count] = s_page_tdata;
     if (s_page_tlast !== (page_beat_count == PAGE_BEATS - 1))
@@ -348,7 +348,7 @@ module otaru_tb;
     page_beat_count++;
     if (page_beat_count == PAGE_BEATS || s_page_tlast) begin
       if (page_beat_count == PAGE_BEATS)
-        board.page_left(page_current_address, page_current, page_first_cycle);
+        board.page_left(page_current_user, page_current, page_first_cycle);
       page_beat_count = 0;
     end
   endtask

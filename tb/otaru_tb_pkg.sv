@@ -398,6 +398,7 @@ package otaru_tb_pkg;
 
   class vic_page;
     logic [26:0] address;
+    logic [9:0]  carried;
     page_image   image;
     int          beats = PAGE_BEATS;
   endclass
@@ -452,6 +453,10 @@ package otaru_tb_pkg;
       for (int index = 0; index < rec.words(); index++)
         victim_page(segment, first_page, (cursor + index) / RECORD_WORDS, pages).image.set_word(
           (cursor + index) % RECORD_WORDS, rec.word_at(index));
+
+      // Tail carried into the next page
+      if ((cursor + rec.words() - 1) / RECORD_WORDS > page)
+        victim_page(segment, first_page, page + 1, pages).carried = 10'(cursor + rec.words() - (page + 1) * RECORD_WORDS);
       entries.push_back(entry);
       cursor += rec.words();
     end
@@ -472,6 +477,7 @@ package otaru_tb_pkg;
       result = new();
       result.image = new();
       result.address = page_address(segment, first_page + pages.size());
+      result.carried = '0;
       pages.push_back(result);
     end
     return pages[page];
@@ -940,7 +946,7 @@ package otaru_tb_pkg;
     // Page stream
     // ----------------------------------------------------------------
 
-    function void page_left(logic [26:0] address, page_image image, int first_cycle);
+    function void page_left(logic [36:0] user, page_image image, int first_cycle);
       segment_state state;
       int segment;
       int page;
@@ -960,8 +966,8 @@ package otaru_tb_pkg;
 
       pages_left++;
       page_first_cycles.push_back(first_cycle);
-      segment = int'(address[26:14]);
-      page = int'(address[13:0]);
+      segment = int'(user[26:14]);
+      page = int'(user[13:0]);
       if (!granted.exists(segment))
         fail($sformatf("page %0d of segment %0d left, segment not granted since reset", page, segment));
       if (!segments.exists(segment)) begin
