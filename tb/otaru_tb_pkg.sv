@@ -950,6 +950,8 @@ package otaru_tb_pkg;
       segment_state state;
       int segment;
       int page;
+      int carried;
+      int tail;
       int used;
       int position;
       int fill;
@@ -968,6 +970,7 @@ package otaru_tb_pkg;
       page_first_cycles.push_back(first_cycle);
       segment = int'(user[26:14]);
       page = int'(user[13:0]);
+      carried = int'(user[36:27]);
       if (!granted.exists(segment))
         fail($sformatf("page %0d of segment %0d left, segment not granted since reset", page, segment));
       if (!segments.exists(segment)) begin
@@ -999,6 +1002,18 @@ package otaru_tb_pkg;
       end
       if (used > ((segment == 8191 && page == 16383) ? 31 : 32))
         fail($sformatf("page %0d/%0d holds %0d records", segment, page, used));
+
+      // Carried words, from the record left open by the previous page
+      tail = 0;
+      if (state.carry_open && state.carry_total > state.carry_words.size())
+        tail = state.carry_total - state.carry_words.size();
+      if (tail > RECORD_WORDS)
+        tail = RECORD_WORDS;
+      if (carried != tail && state.carry_open)
+        fail($sformatf("page %0d/%0d page_tuser carries %0d words, the tail of record %08h at its start is %0d words",
+                       segment, page, carried, state.carry_location, tail));
+      else if (carried != tail)
+        fail($sformatf("page %0d/%0d page_tuser carries %0d words, no record continues into it", segment, page, carried));
 
       // Tail of a record from the previous page
       position = 0;
