@@ -28,7 +28,6 @@
   int          victim_case_cut [int];
   int          victim_cut_beats [$];
   int          victim_case_base;
-  bit          victim_case_skip;
 
   // Records of the given lengths, packed from first_page on as a head would,
   // each with its map bit set or clear
@@ -64,12 +63,6 @@
         return victim_case_pages[segment][index];
     fail($sformatf("bench built no page %0d of segment %0d", page, segment));
     return null;
-  endfunction
-
-  function automatic void victim_case_skip_page(int segment, int page);
-    foreach (victim_case_entries[segment][index])
-      if (location_page(victim_case_entries[segment][index].where) == page)
-        victim_case_entries[segment][index].skipped = 1;
   endfunction
 
   function automatic int victim_error_notices();
@@ -175,7 +168,7 @@
   endfunction
 
   // Page 4 holds four records that are not live, the last running 20 words
-  // into page 5, which then holds four live records
+  // into page 5, which then holds four live records. Page 5 carries 20 words.
   function automatic void build_before_span(int segment);
     int lengths [$];
     bit live [$];
@@ -186,7 +179,8 @@
       live.push_back(1);
     end
     victim_case_group(segment, 4, lengths, live);
-    if (location_page(victim_case_entries[segment][4].where) != 5 || victim_case_entries[segment][4].offset != 20)
+    if (location_page(victim_case_entries[segment][4].where) != 5 || victim_case_entries[segment][4].offset != 20
+        || victim_case_page(segment, 5).carried != 20)
       fail($sformatf("bench layout of segment %0d is off", segment));
   endfunction
 
@@ -218,7 +212,7 @@
     int segment;
     int sent [$];
     int relocated;
-    int notices;
+    int live;
     string label;
 
     segment = VICTIM_CASE_SEGMENT + index;
@@ -250,17 +244,28 @@
         victim_case_send(segment, sent);
         victim_case_wait(VICTIM_WAIT_DONE, board.victims_done + 1, label, ok);
       end
+      // Page 5 is parsed after its 20 carried words, so no notice is
+      // expected and the scoreboard fails any that comes
       VICTIM_CASE_BEFORE_LEFT: begin
-        victim_case_skip_page(segment, 5);
-        notices = victim_error_notices();
         sent = '{5};
         victim_case_send(segment, sent);
-        skip_every_error(board.victims_done + 1, label, ok);
+        victim_case_wait(VICTIM_WAIT_DONE, board.victims_done + 1, label, ok);
+        if (!ok)
+          return;
+        live = 0;
         relocated = 0;
         foreach (victim_case_entries[segment][position])
-          relocated += victim_case_entries[segment][position].relocated;
-        note($sformatf("%s: %0d victim error notices answered with skip, %0d of 4 live records relocated",
-                       label, victim_error_notices() - notices, relocated));
+          if (location_page(victim_case_entries[segment][position].where) == 5
+              && victim_case_entries[segment][position].map_bit) begin
+            live++;
+            relocated += victim_case_entries[segment][position].relocated;
+          end
+        note($sformatf("%s: %0d of %0d live records of page 5 relocated", label, relocated, live));
+        if (live != 4 || relocated != live) begin
+          fail($sformatf("%s: %0d of %0d live records of page 5 relocated before victim done, expected 4 of 4",
+                         label, relocated, live));
+          ok = 0;
+        end
       end
       default: begin
         board.expect_error(NOTE_TRUNCATED, segment, 0);
@@ -278,39 +283,6 @@
         end
       end
     endcase
-  endtask
-
-  // Each victim error notice is expected as it is taken on idx_ and answered
-  // with skip. The watch samples after the sinks have set idx_tready, so a
-  // notice seen there is taken on the next rising edge.
-  task automatic skip_every_error(int done_count, string label, output bit ok);
-    int limit;
-    int failures;
-    int answered;
-    victim_case_skip = 1;
-    fork
-      while (victim_case_skip) begin
-        @(negedge clk_core);
-        #0.02;
-        if (core_rst_n && s_idx_tvalid && idx_tready && s_idx_tuser == 2'(MSG_NOTICE)
-            && int'(s_idx_tdata[7:0]) >= NOTE_CRC && int'(s_idx_tdata[7:0]) <= NOTE_AXI)
-          board.expect_error(int'(s_idx_tdata[7:0]), int'(s_idx_tdata[28:16]), int'(s_idx_tdata[45:32]));
-      end
-    join_none
-    limit = core_cycle + VICTIM_CASE_TIMEOUT;
-    failures = fail_count;
-    answered = victim_error_notices();
-    while (board.victims_done < done_count && fail_count == failures && core_cycle < limit) begin
-      @(posedge clk_core);
-      if (victim_error_notices() > answered) begin
-        answered++;
-        answer(0);
-      end
-    end
-    victim_case_skip = 0;
-    ok = (board.victims_done >= done_count) && (fail_count == failures);
-    if (!ok && fail_count == failures)
-      fail($sformatf("%s: no victim done in %0d cycles", label, VICTIM_CASE_TIMEOUT));
   endtask
 
   // A failed case leaves its victim stopped, so the cases after it start
