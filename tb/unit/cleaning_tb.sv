@@ -41,7 +41,7 @@ module cleaning_tb;
   // ================================================================
 
   logic [255:0]         vic_tdata;
-  logic [26:0]          vic_tuser;
+  logic [36:0]          vic_tuser;
   logic                 vic_tlast;
   logic                 vic_tvalid = 1'b0;
   logic                 vic_tready;
@@ -570,7 +570,7 @@ module cleaning_tb;
   int order_before  = -1;
   int corrupt_page  = -1;
 
-  task automatic send_beat(input logic [255:0] data, input logic [26:0] user, input logic last);
+  task automatic send_beat(input logic [255:0] data, input logic [36:0] user, input logic last);
     while (!dense && random_below(6) == 0)
       @(posedge clk_core);
     vic_tdata <= #1 data;
@@ -583,7 +583,17 @@ module cleaning_tb;
     vic_tvalid <= #1 1'b0;
   endtask
 
+  // Words at the start of a page that belong to a record of the page before
+  function automatic int carried_words(input int page);
+    foreach (records[index])
+      if (records[index].page == page - 1 && records[index].word + records[index].words > 2040)
+        return records[index].word + records[index].words - 2040;
+    return 0;
+  endfunction
+
   task automatic send_page(input int segment, input int page, input int last_beat);
+    int carried;
+    carried = carried_words(page);
     for (int beat = 0; beat <= last_beat; beat++) begin
       logic [255:0] data;
       if (beat < 510) begin
@@ -598,7 +608,7 @@ module cleaning_tb;
         if (page == corrupt_page && beat == 510)
           data[15] = ~data[15];
       end
-      send_beat(data, {13'(segment), 14'(page)}, beat == last_beat);
+      send_beat(data, {10'(carried), 13'(segment), 14'(page)}, beat == last_beat);
     end
   endtask
 

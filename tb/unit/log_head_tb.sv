@@ -70,7 +70,7 @@ module log_head_tb;
   logic [8:0]         frm_wr_beat;
   logic [BEAT_W-1:0]  frm_wr_data;
   logic               frm_seal;
-  logic [PADDR_W-1:0] frm_seal_paddr;
+  logic [PUSER_W-1:0] frm_seal_paddr;
   logic               frm_nonempty;
 
   logic               seg_req;
@@ -426,8 +426,11 @@ module log_head_tb;
       if (frm_wr_en)
         frame[frm_wr_beat] = frm_wr_data;
       if (frm_seal) begin
-        check_page(frm_seal_paddr);
-        last_sealed = frm_seal_paddr;
+        if (frm_seal_paddr[PUSER_W-1:PADDR_W] != '0)
+          fail($sformatf("page %h sealed with %0d carried words, no record here spans a page",
+                         frm_seal_paddr[PADDR_W-1:0], frm_seal_paddr[PUSER_W-1:PADDR_W]));
+        check_page(frm_seal_paddr[PADDR_W-1:0]);
+        last_sealed = frm_seal_paddr[PADDR_W-1:0];
         seal_count++;
       end
     end

@@ -89,7 +89,7 @@ module pool_tb;
   logic [NUM_HEADS-1:0]              frm_wr_ok_low;
   logic [NUM_HEADS-1:0]              frm_wr_ok_high;
   logic [NUM_HEADS-1:0]              frm_seal;
-  logic [NUM_HEADS-1:0][PADDR_W-1:0] frm_seal_paddr;
+  logic [NUM_HEADS-1:0][PUSER_W-1:0] frm_seal_paddr;
   logic [NUM_HEADS-1:0]              frm_nonempty;
 
   logic [NUM_HEADS-1:0]              seg_req;
@@ -108,7 +108,7 @@ module pool_tb;
 
   logic               egr_valid;
   logic               egr_ready;
-  logic [PADDR_W-1:0] egr_paddr;
+  logic [PUSER_W-1:0] egr_paddr;
   logic               egr_rd_en;
   logic [8:0]         egr_rd_beat;
   logic [255:0]       egr_rd_data;
@@ -116,7 +116,7 @@ module pool_tb;
   logic               egr_frame_done;
 
   logic [255:0]       page_tdata;
-  logic [PADDR_W-1:0] page_tuser;
+  logic [PUSER_W-1:0] page_tuser;
   logic               page_tlast;
   logic               page_tvalid;
   logic               page_tready;
@@ -388,8 +388,8 @@ module pool_tb;
   // Seal and page monitors
   // ================================================================
 
-  int sealed_count [logic [PADDR_W-1:0]];
-  int left_count   [logic [PADDR_W-1:0]];
+  int sealed_count [logic [PUSER_W-1:0]];
+  int left_count   [logic [PUSER_W-1:0]];
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -403,7 +403,10 @@ module pool_tb;
   end
 
   function automatic bit page_left(input logic [PADDR_W-1:0] paddr);
-    return left_count.exists(paddr);
+    foreach (left_count[user])
+      if (user[PADDR_W-1:0] == paddr)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // ================================================================
@@ -563,7 +566,7 @@ module pool_tb;
     @(negedge clk);
     if (!frm_seal[1] || frm_nonempty[1])
       fail("head 1 not sealing with its page closed");
-    sealed = frm_seal_paddr[1];
+    sealed = frm_seal_paddr[1][PADDR_W-1:0];
     repeat ((offset > 0) ? offset : 0) @(negedge clk);
     drain_req = 1'b1;
     $display("drain starts %s the seal of page %h",

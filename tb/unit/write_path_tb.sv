@@ -97,7 +97,7 @@ module write_path_tb;
   logic [NUM_HEADS-1:0]              frm_wr_ok_low;
   logic [NUM_HEADS-1:0]              frm_wr_ok_high;
   logic [NUM_HEADS-1:0]              frm_seal;
-  logic [NUM_HEADS-1:0][PADDR_W-1:0] frm_seal_paddr;
+  logic [NUM_HEADS-1:0][PUSER_W-1:0] frm_seal_paddr;
   logic [NUM_HEADS-1:0]              frm_nonempty;
 
   logic [NUM_HEADS-1:0]              seg_req;
@@ -118,7 +118,7 @@ module write_path_tb;
 
   logic               egr_valid;
   logic               egr_ready;
-  logic [PADDR_W-1:0] egr_paddr;
+  logic [PUSER_W-1:0] egr_paddr;
   logic               egr_rd_en;
   logic [8:0]         egr_rd_beat;
   logic [255:0]       egr_rd_data;
@@ -126,7 +126,7 @@ module write_path_tb;
   logic               egr_frame_done;
 
   logic [255:0] page_tdata;
-  logic [26:0]  page_tuser;
+  logic [36:0]  page_tuser;
   logic         page_tlast;
   logic         page_tvalid;
   logic         page_tready;
@@ -569,6 +569,7 @@ module write_path_tb;
 
   logic [255:0] page_mem  [MAX_PAGES][512];
   logic [26:0]  page_addr [MAX_PAGES];
+  logic [36:0]  page_user;
   int           page_count = 0;
   int           beat_count = 0;
   int           page_index [logic [26:0]];
@@ -580,8 +581,9 @@ module write_path_tb;
     if (!rst && page_tvalid && page_tready) begin
       if (beat_count == 0) begin
         first_beat_cycle[page_count] = longint'(cycle);
-        page_addr[page_count] = page_tuser;
-      end else if (page_tuser != page_addr[page_count]) begin
+        page_addr[page_count] = page_tuser[26:0];
+        page_user = page_tuser;
+      end else if (page_tuser != page_user) begin
         fail("page_tuser changed inside a page");
       end
       page_mem[page_count][beat_count] = page_tdata;
@@ -589,9 +591,9 @@ module write_path_tb;
         fail($sformatf("page_tlast on beat %0d", beat_count));
       beat_count++;
       if (page_tlast) begin
-        if (page_index.exists(page_tuser))
-          fail($sformatf("page %h sent twice", page_tuser));
-        page_index[page_tuser] = page_count;
+        if (page_index.exists(page_tuser[26:0]))
+          fail($sformatf("page %h sent twice", page_tuser[26:0]));
+        page_index[page_tuser[26:0]] = page_count;
         page_count++;
         beat_count = 0;
         last_tlast_cycle = longint'(cycle);
