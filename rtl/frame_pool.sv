@@ -22,13 +22,13 @@ module frame_pool
   output logic [NUM_HEADS-1:0]                  frm_wr_ok_low,
   output logic [NUM_HEADS-1:0]                  frm_wr_ok_high,
   input  logic [NUM_HEADS-1:0]                  frm_seal,
-  input  logic [NUM_HEADS-1:0][PADDR_W-1:0]     frm_seal_paddr,
+  input  logic [NUM_HEADS-1:0][PUSER_W-1:0]     frm_seal_paddr,
   input  logic [NUM_HEADS-1:0]                  frm_nonempty,
 
   // Page egress
   output logic                                  egr_valid,
   input  logic                                  egr_ready,
-  output logic [PADDR_W-1:0]                    egr_paddr,
+  output logic [PUSER_W-1:0]                    egr_paddr,
   input  logic                                  egr_rd_en,
   input  logic [8:0]                            egr_rd_beat,
   output logic [BEAT_W-1:0]                     egr_rd_data,
@@ -85,7 +85,7 @@ module frame_pool
   logic [NUM_MACROS-1:0]                 reading;
   logic [NUM_MACROS-1:0][MACRO_W-1:0]    page_low;
   logic [NUM_MACROS-1:0][NUM_MACROS-1:0] ahead;
-  logic [PADDR_W-1:0]                    paddr [NUM_MACROS];
+  logic [PUSER_W-1:0]                    paddr [NUM_MACROS];
   logic [NUM_MACROS-1:0]                 has_data;
   logic [8:0]                            last_beat [NUM_MACROS];
 

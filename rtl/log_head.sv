@@ -66,7 +66,7 @@ module log_head
   input  logic               frm_wr_ok_low,
   input  logic               frm_wr_ok_high,
   output logic               frm_seal,
-  output logic [PADDR_W-1:0] frm_seal_paddr,
+  output logic [PUSER_W-1:0] frm_seal_paddr,
   output logic               frm_nonempty,
 
   // Segment grants
@@ -188,7 +188,7 @@ module log_head
   logic [2:0]         frm_wr_sel_q;
   logic [BEAT_W-1:0]  frm_wr_data_q;
   logic               frm_seal_q;
-  logic [PADDR_W-1:0] frm_seal_paddr_q;
+  logic [PUSER_W-1:0] frm_seal_paddr_q;
   logic               hupd_valid_q;
   logic               rupd_valid_q;
 
@@ -511,9 +511,15 @@ module log_head
     end
   end
 
+  // Carried words of the sealed page: the first record's offset, or the
+  // whole tail when no record starts in it
+  logic [CARRY_W-1:0] carried_words;
+
+  assign carried_words = (slot != '0) ? slot_offset[0][CARRY_W-1:0] : next_pos[CARRY_W-1:0];
+
   always_ff @(posedge gclk) begin
     if (table_high_step)
-      frm_seal_paddr_q <= {seg, seal_old ? page - 14'd1 : page};
+      frm_seal_paddr_q <= {carried_words, seg, seal_old ? page - 14'd1 : page};
   end
 
   assign frm_wr_en      = frm_wr_en_q;

@@ -32,14 +32,14 @@ module otaru
 
   // Page stream
   output logic [255:0] page_tdata,
-  output logic [26:0]  page_tuser,
+  output logic [36:0]  page_tuser,
   output logic         page_tlast,
   output logic         page_tvalid,
   input  logic         page_tready,
 
   // Victim page stream
   input  logic [255:0] vic_tdata,
-  input  logic [26:0]  vic_tuser,
+  input  logic [36:0]  vic_tuser,
   input  logic         vic_tlast,
   input  logic         vic_tvalid,
   output logic         vic_tready,
@@ -403,7 +403,7 @@ module otaru
   logic [NUM_HEADS-1:0]             frm_wr_ok_low;
   logic [NUM_HEADS-1:0]             frm_wr_ok_high;
   logic [NUM_HEADS-1:0]             frm_seal;
-  logic [NUM_HEADS-1:0][PADDR_W-1:0] frm_seal_paddr;
+  logic [NUM_HEADS-1:0][PUSER_W-1:0] frm_seal_paddr;
   logic [NUM_HEADS-1:0]             frm_nonempty;
 
   logic [NUM_HEADS-1:0]               st_valid;
@@ -416,7 +416,7 @@ module otaru
   // Frame pool to page egress
   logic               egr_valid;
   logic               egr_ready;
-  logic [PADDR_W-1:0] egr_paddr;
+  logic [PUSER_W-1:0] egr_paddr;
   logic               egr_rd_en;
   logic [8:0]         egr_rd_beat;
   logic [255:0]       egr_rd_data;

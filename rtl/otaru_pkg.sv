@@ -11,6 +11,8 @@ package otaru_pkg;
   localparam int SLOT_W   = 5;
   localparam int LOC_W    = SEG_W + PAGE_W + SLOT_W;
   localparam int PADDR_W  = SEG_W + PAGE_W;
+  localparam int CARRY_W  = 10;
+  localparam int PUSER_W  = CARRY_W + PADDR_W;
   localparam int LEN_W    = 13;
   localparam int SEQ_W    = 32;
   localparam int TAG_W    = 5;

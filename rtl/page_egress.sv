@@ -11,7 +11,7 @@ module page_egress
 
   // Page stream
   output logic [BEAT_W-1:0]  page_tdata,
-  output logic [PADDR_W-1:0] page_tuser,
+  output logic [PUSER_W-1:0] page_tuser,
   output logic               page_tlast,
   output logic               page_tvalid,
   input  logic               page_tready,
@@ -19,7 +19,7 @@ module page_egress
   // Frame pool
   input  logic               egr_valid,
   output logic               egr_ready,
-  input  logic [PADDR_W-1:0] egr_paddr,
+  input  logic [PUSER_W-1:0] egr_paddr,
   output logic               egr_rd_en,
   output logic [8:0]         egr_rd_beat,
   input  logic [BEAT_W-1:0]  egr_rd_data,
@@ -52,19 +52,19 @@ module page_egress
 
   logic               frame_active;
   logic [8:0]         next_beat;
-  logic [PADDR_W-1:0] frame_paddr;
+  logic [PUSER_W-1:0] frame_paddr;
   logic [2:0]         credit_count;
 
   logic               rd_en_q;
   logic [8:0]         rd_beat_q;
-  logic [PADDR_W-1:0] rd_user_q;
+  logic [PUSER_W-1:0] rd_user_q;
   logic               data_valid_q;
   logic               data_last_q;
-  logic [PADDR_W-1:0] data_user_q;
+  logic [PUSER_W-1:0] data_user_q;
 
   logic [BEAT_W-1:0]  queue_data [QUEUE_DEPTH];
   logic               queue_last [QUEUE_DEPTH];
-  logic [PADDR_W-1:0] queue_user [QUEUE_DEPTH];
+  logic [PUSER_W-1:0] queue_user [QUEUE_DEPTH];
   logic [1:0]         queue_rd_ptr;
   logic [1:0]         queue_wr_ptr;
   logic [2:0]         queue_count;
@@ -72,7 +72,7 @@ module page_egress
   logic               out_valid;
   logic [BEAT_W-1:0]  out_data;
   logic               out_last;
-  logic [PADDR_W-1:0] out_user;
+  logic [PUSER_W-1:0] out_user;
   logic               frame_done_q;
 
   // ================================================================
@@ -82,7 +82,7 @@ module page_egress
   logic               issue;
   logic               transfer;
   logic [8:0]         issue_beat;
-  logic [PADDR_W-1:0] issue_user;
+  logic [PUSER_W-1:0] issue_user;
 
   assign egr_ready  = ~frame_active;
   assign issue      = (frame_active | egr_valid) & (credit_count < 3'(CREDITS));

@@ -13,7 +13,7 @@ module relocator
 
   // Victim page stream
   input  logic [255:0]         vic_tdata,
-  input  logic [26:0]          vic_tuser,
+  input  logic [PUSER_W-1:0]   vic_tuser,
   input  logic                 vic_tlast,
   input  logic                 vic_tvalid,
   output logic                 vic_tready,
@@ -163,7 +163,7 @@ module relocator
 
   // Skid buffer
   logic [255:0]          skid_data [SKID_DEPTH];
-  logic [26:0]           skid_user [SKID_DEPTH];
+  logic [PUSER_W-1:0]    skid_user [SKID_DEPTH];
   logic                  skid_last [SKID_DEPTH];
   logic                  skid_end [SKID_DEPTH];
   logic [8:0]            skid_beat [SKID_DEPTH];
@@ -183,6 +183,7 @@ module relocator
   logic [255:0]      p_data;
   logic [8:0]        p_beat;
   logic [PAGE_W-1:0] p_page;
+  logic [CARRY_W-1:0] p_carried;
   logic [SEG_W-1:0]  p_seg;
   logic              p_last;
   logic              p_end;
@@ -199,6 +200,7 @@ module relocator
   logic              p_fill;
   logic [9:0]        fill_tail;
   logic              page_open;
+  logic              late_seen;
   logic              drop_page;
   logic              discard_page;
   logic              have_page;
@@ -320,6 +322,7 @@ module relocator
       p_data <= skid_data[skid_read_index];
       p_page <= skid_user[skid_read_index][PAGE_W-1:0];
       p_seg  <= skid_user[skid_read_index][PADDR_W-1:PAGE_W];
+      p_carried <= skid_user[skid_read_index][PUSER_W-1:PADDR_W];
       p_last <= skid_last[skid_read_index];
       p_end  <= skid_end[skid_read_index];
       p_beat <= skid_beat[skid_read_index];
@@ -585,6 +588,7 @@ module relocator
       p_fill        <= 1'b0;
       fill_tail     <= 10'd0;
       page_open     <= 1'b0;
+      late_seen     <= 1'b0;
       drop_page     <= 1'b0;
       discard_page  <= 1'b0;
       have_page     <= 1'b0;
@@ -680,12 +684,28 @@ module relocator
           page_open                      <= 1'b1;
           half_taken[p_page[PAGE_W-1]]   <= 1'b1;
           start_count                    <= 6'd0;
-          if ((p_mode == M_RECORD) && rec_phantom && !page_follows) begin
-            p_mode      <= M_HEADER;
-            rec_phantom <= 1'b0;
+          late_seen                      <= 1'b0;
+          // Without a record of its own carried in, the page's carried
+          // words are skipped before its first header
+          if (!carry_real && !((p_mode == M_RECORD) && rec_phantom && page_follows && !late_seen)) begin
+            p_ptr       <= 2'd0;
+            rec_cancel  <= 1'b0;
+            if (p_carried != '0) begin
+              p_mode      <= M_RECORD;
+              rec_phantom <= 1'b1;
+              rec_rem     <= p_carried;
+            end else begin
+              p_mode      <= M_HEADER;
+              rec_phantom <= 1'b0;
+            end
           end
         end
       end
+
+      // A truncated page or a bad slot table leaves the next page's carried
+      // words to its own field
+      if (trunc_now || slot_fail_now)
+        late_seen <= 1'b1;
 
       // Slot table beats
       if (slot_go)
