@@ -52,9 +52,9 @@ Order   Prefix             Clock    Signals
                                     tvalid, tready
 2       ``idx_`` (out)     clk_core tdata[127:0], tuser[1:0], tvalid,
                                     tready
-3       ``page_`` (out)    clk_core tdata[255:0], tuser[26:0], tlast,
+3       ``page_`` (out)    clk_core tdata[255:0], tuser[36:0], tlast,
                                     tvalid, tready
-4       ``vic_`` (in)      clk_core tdata[255:0], tuser[26:0], tlast,
+4       ``vic_`` (in)      clk_core tdata[255:0], tuser[36:0], tlast,
                                     tvalid, tready
 5       ``axi_`` (master)  clk_fab  AW: id[3:0], addr[39:0], len[7:0],
                                     size[2:0], burst[1:0], valid, ready;
@@ -87,10 +87,27 @@ page        18:5    page within the segment, 0 to 16383
 slot        4:0     record slot within the page, 0 to 31
 =========== ======= =====================================
 
-A page address on ``page_tuser`` and ``vic_tuser`` is the upper 27 bits
-of a location: segment in bits 26:14 and page in bits 13:0. The location
-0xFFFFFFFF marks a host put as the old location of an update, so no
-record is ever placed there (section 4.4).
+A page address is the upper 27 bits of a location: segment in bits
+26:14 and page in bits 13:0. The location 0xFFFFFFFF marks a host put as
+the old location of an update, so no record is ever placed there
+(section 4.4).
+
+``page_tuser`` and ``vic_tuser`` are the same on every beat of a page and
+hold the fields in the table below.
+
+=========== ======= ======================================================
+Field       Bits    Meaning
+=========== ======= ======================================================
+carried     36:27   words at the start of the page that belong to a record
+                    begun in an earlier page, 0 to 513
+segment     26:14   segment
+page        13:0    page within the segment
+=========== ======= ======================================================
+
+The carried words equal the offset in slot entry 0 of a page in which a
+record starts, and the length of the record's tail in one where none
+starts. The sequencer stores them with the page and returns them with it
+on ``vic_tuser``.
 
 2.2 Put packets
 ---------------
@@ -377,11 +394,8 @@ already chosen is still handed to the relocator.
 
 The sequencers send the victim's pages on ``vic_``, in increasing page
 order, 512 beats a page. A page that holds no part of a record whose bit
-is set (below) may be left out, but not when its last record continues
-into the next page and that page is sent. The next page then shows slot
-0 unused or at an offset other than zero. The victim-end packet gives
-the number of pages sent, and the engine finishes when it has taken that
-many.
+is set (below) may be left out. The victim-end packet gives the number of
+pages sent, and the engine finishes when it has taken that many.
 
 The first page of each half-segment (pages 0 to 8191, 8192 to 16383)
 waits while the engine reads that half's 512 lines of the validity map
@@ -402,10 +416,13 @@ after a crc notice drops that record only.
 A record that continues into a page left out, or past the last page sent,
 is dropped without a notice when its bit is clear or its key matched a
 hazard entry. Otherwise it is cancelled in its new page, and a framing
-notice names the page where it starts. A page sent after a left-out page
-whose last record continues into it is parsed from word 0, so the rest of
-that record is taken for records. That usually gives a framing or crc
-notice.
+notice names the page where it starts.
+
+Where a record of the page before continues into a page, the engine
+follows that record's length. At every other page it skips the carried
+words of ``vic_tuser`` before the first header. This applies to the first
+page sent, a page after a left-out page, and a page after a truncated
+page or a framing error in a slot table.
 
 Every copy that the engine writes is a well-formed record (section 2.3),
 also when its victim page is not. A word 1 that is not zero but has the
@@ -424,9 +441,7 @@ stops, and nothing after the error is relocated before the answer. Skip
 next page after any other error. After a failed window load the next
 record of that half loads the window again, and a further failure gives
 a further axi notice. After a failed write-back the half counts as
-finished. A record that starts in the missing part of a truncated page
-and continues into the next page cannot be found, so that page is parsed
-from word 0. Abort (abort 1) ends the victim without a victim-done
+finished. Abort (abort 1) ends the victim without a victim-done
 message, and the segment stays sealed. After an abort the block takes
 the rest of the current page up to its ``tlast`` and drops it.
 
