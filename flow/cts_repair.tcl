@@ -101,6 +101,9 @@ proc mean_of {sinks} {
 # The builder balances the gated branches against the free ones only roughly.
 # A unit root gate whose registers arrive over 15 ps late moves its clock pin
 # one level up the tree, and one over 15 ps early gets a delay buffer there.
+# No gate or register joins a net that feeds a frame macro's clock, because
+# the router would then take that net for a leaf and route its long feed on
+# the signal layers.
 set core_sinks [dict get [set sinks [::clock_arrival::sinks clk_core]] [lindex [dict keys $sinks] 0]]
 set core_mean [mean_of $sinks]
 set raised 0
@@ -119,7 +122,8 @@ foreach gate [$block getInsts] {
   set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $core_mean}]
   set clock_pin [$gate findITerm CLK]
   set feed [driver_of [$clock_pin getNet]]
-  if {$offset > 15 && $feed ne "" && [string match BUF* [[$feed getMaster] getName]]} {
+  if {$offset > 15 && $feed ne "" && [string match BUF* [[$feed getMaster] getName]]
+      && ![feeds_frame_clock [[$feed findITerm A] getNet]]} {
     set upper [[$feed findITerm A] getNet]
     $clock_pin disconnect
     $clock_pin connect $upper
@@ -243,6 +247,7 @@ dict for {clock pins} $arrivals {
         if {$leaf eq ""} continue
       }
       if {![string match BUF* [[$leaf getMaster] getName]]} continue
+      if {[feeds_frame_clock [[$leaf findITerm A] getNet]]} continue
       if {$gate_raised} {
         set upper [[$leaf findITerm A] getNet]
         $iterm disconnect

@@ -168,6 +168,29 @@ proc tree_nets {root} {
   return $found
 }
 
+# The router keeps a clock net on the clock layers only while it drives no
+# register or clock gate. A net that does is routed as a leaf on the signal
+# layers, where a long feed can drop to M2 and M3.
+proc drives_only_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A frame macro's feeder buffer, whose long feed needs the clock layers
+proc feeds_frame_clock {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match sram_clock_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The tree net at the top of a buffer chain
 proc tree_root {net} {
   while {[set driver [driver_of $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
@@ -178,12 +201,23 @@ proc tree_root {net} {
 
 # The feeder input goes to the tree net whose predicted arrival is nearest the
 # target. The first pass predicts from the driver's arrival, its distance and a
-# fixed feeder delay, and the second corrects each macro by its own miss.
+# fixed feeder delay, and the second corrects each macro by its own miss. A
+# feeder buffer takes a net that drives only buffers where there is one.
 proc choose_feed {root feeder delay target} {
+  set trunk_only [string match BUF* [[$feeder getMaster] getName]]
+  set best [nearest_feed $root $feeder $delay $target $trunk_only]
+  if {$best eq ""} {
+    set best [nearest_feed $root $feeder $delay $target 0]
+  }
+  return $best
+}
+
+proc nearest_feed {root feeder delay target trunk_only} {
   lassign [$feeder getLocation] x y
   set best ""
   set best_error inf
   foreach {net driver} [tree_nets $root] {
+    if {$trunk_only && ![drives_only_buffers $net]} continue
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($::dbu)}]
     set start [rise_arrival [output_of $driver]]
