@@ -83,3 +83,28 @@ registers that was not timed at 952 ps. Deeper queues in the relocator
 crossing request and a pool that grants a frame in its seal cycle were
 traced as the further savings, estimated to leave 515 to 520 cycles. Both
 goals stay open in signoff/pending with the figures of this release.
+
+5 Record mix
+============
+
+Both phases send the records to the heads in turn, which is the kindest
+mix: a head that takes two records in a row loses the cycles traced in
+section 3. The phases were run again with each record's hint drawn at
+random from 0 to 3 (runs/probes/rate_random_hints.diff, not part of the
+bench), on the RTL of e3108ce, in the partial run at seeds 1 to 8. Five
+heads were built with ``NUM_HEADS = 5`` in a copy of rtl/otaru.sv and run
+with ``+heads=5``.
+
+===== ===== ================ =================
+Heads Seeds host_page_cycles reloc_page_cycles
+===== ===== ================ =================
+3     1-8   533 to 541       524 to 560
+5     1-8   525 to 554       542 to 567
+===== ===== ================ =================
+
+Per seed, at three heads, host 539, 537, 540, 541, 538, 538, 541, 533
+and relocation 541, 560, 525, 524, 528, 554, 535, 550; at five heads,
+host 554, 537, 551, 525, 543, 534, 552, 532 and relocation 542, 565, 545,
+567, 556, 561, 560, 551. A random mix can also be kinder than turns for
+a stretch (relocation 524 at three heads, seed 4), but its worst pages
+are slower, so the figures in turn are not a bound for other mixes.
