@@ -10,7 +10,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. A
 second reading of the plan added five cases (S1 to S5), model checking
 of the ordering protocol added six counterexamples (M1 to M6), and the
-first layouts added four findings (L1 to L4). The review of the
+layouts added five findings (L1 to L5). The review of the
 first full pass added the outline findings (V1 to V4) and seven more
 (F1 to F7), and the 1.7:1 floorplan was read against the requirements
 by an engineer who had no part in it (P1 to P4). The pool that lends
@@ -146,8 +146,8 @@ M6   Key written late lets the table overflow high   Key written in cycle 3 coun
 6 Layout
 ========
 
-The findings of the first layouts, which changed the floorplan and the
-SRAM clocking of the plan, are listed below.
+The findings of the layouts that changed the floorplan and the SRAM
+clocking of the plan are listed below.
 
 ==== ======================================== ====== ============================================ =====================
 Row  Failing case                             Sev.   Fix or reason                                Covered by
@@ -167,6 +167,11 @@ L4   Copies of a unit's clock gate that the   medium Each table and bitmap bank 
      with the RTL can't pair 13 macro clocks         Copies named as clones of the root gate were
                                                      still left unpaired at the whole run's
                                                      first conflict limit.
+L5   A frame feeder on a clock net that       high   Feeder buffers take nets that drive only     runs/carried_words
+     drives gates or registers is routed on          buffers, and no gate or register is raised   (global route),
+     the signal layers: 94 um of M2 and M3           onto a net that feeds a frame clock          sign-off slack
+     made one frame clock 85 ps late and its         (a69ee26)
+     write pins missed hold by 70 ps
 ==== ======================================== ====== ============================================ =====================
 
 7 Outline and closure

@@ -29,14 +29,14 @@ The outline of the final layout is given below.
 ==================== ====================================================
 Item                 Value
 ==================== ====================================================
-Die                  390.906 x 231.930 um, lower-left
+Die                  391.338 x 232.200 um, lower-left
                      corner at (0, 0)
-Core                 386.586 x 227.610 um,
+Core                 387.018 x 227.880 um,
                      lower-left corner at (2.160, 2.160)
                      um
-Core utilization     67% (cells, taps and macros)
+Core utilization     68% (cells, taps and macros)
 SRAM macros          24, all upright (doc/spec.rst section 3)
-Signal pins          1,747 (1,677 north, 70 south, none east or west)
+Signal pins          1,767 (1,697 north, 70 south, none east or west)
 Supply pins          VDD and VSS on M9 and M8 (section 3.2)
 ==================== ====================================================
 
@@ -59,10 +59,10 @@ track of its layer, within 0.07 um.
 ====== ===== ==================================== ======================
 Edge   Pins  Stretch                              Pitch
 ====== ===== ==================================== ======================
-North  1,677 whole edge less 3 um at each corner  0.2295
+North  1,697 whole edge less 3 um at each corner  0.2271
                                                   um
-South  70    x = 244.332 to        0.428
-             273.872 um              um
+South  70    x = 244.332 to        0.435
+             274.320 um              um
 ====== ===== ==================================== ======================
 
 The north edge holds the interfaces of doc/interface.rst section 1.2 in
@@ -76,8 +76,8 @@ Order Interface   Pins  Signals, west to east
 1     ``put_``    291   tdata[0] to tdata[255], tkeep[0] to tkeep[31],
                         tlast, tvalid, tready
 2     ``idx_``    132   tdata, tuser, tvalid, tready
-3     ``page_``   286   tdata, tuser, tlast, tvalid, tready
-4     ``vic_``    286   tdata, tuser, tlast, tvalid, tready
+3     ``page_``   296   tdata, tuser, tlast, tvalid, tready
+4     ``vic_``    296   tdata, tuser, tlast, tvalid, tready
 5     ``axi_``    682   AW, W, B, AR and R channels in that order, and the
                         signals of each channel in alphabetical order
 ===== =========== ===== ==================================================

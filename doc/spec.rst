@@ -291,11 +291,11 @@ settle.
 
 The die is sized from the synthesized cell area and the macro area at
 63% starting utilization with an aspect ratio of 1.7, the long edge
-north. The three-head netlist (13,553 um2 of cells and 41,822 um2 of
-macros) gives a core of 386.6 by 227.4 um, which the site and row grid
-make 386.586 by 227.610 um, and a die of 390.906 by 231.930 um (90,663
+north. The three-head netlist (13,673 um2 of cells and 41,822 um2 of
+macros) gives a core of 387.0 by 227.6 um, which the site and row grid
+make 387.018 by 227.880 um, and a die of 391.338 by 232.200 um (90,869
 um2). All wide interfaces are on the north edge in the
-neighbours' pin order, west to east: put, idx, page, vic, axi (1,677
+neighbours' pin order, west to east: put, idx, page, vic, axi (1,697
 pins, alternating M5 and M7). Clocks, resets and scan (70 pins) take the
 stretch of the south edge between the frames and the segment table,
 which no macro covers.

@@ -60,3 +60,8 @@ six_mends_eco,18b79fb,eco,43.8,0.0,12.4,,0,59303
 six_mends_signoff,e38c505,signoff,56.4,0,5.2,,,59303
 slew_mends_eco,4b3cb6e,eco,43.4,0.0,13.8,,0,59446
 slew_mends_signoff,b6a7bde,signoff,54.1,0,12.7,,,59446
+grt_reference_8319162,8319162,grt,19.0,0.0,9.4,389,,59262
+grt_carried_words,e3108ce,grt,-60.1,-1036.8,9.8,687,,59536
+grt_frame_feeds,a69ee26,grt,-9.9,-19.0,1.3,567,,59384
+route_frame_feeds,a69ee26,route,-0.6,-0.6,7.4,567,0,59384
+eco_frame_feeds,a69ee26,eco,14.0,0.0,12.5,,0,59662

@@ -49,7 +49,9 @@ engine finds a page's first record only from the page before: the slot
 table comes last on ``vic_``, there is no page buffer, and a map bit
 covers 1 KiB. The interface now forbids that input. When it is broken,
 the block sends a framing notice, writes no malformed record, and relocates
-none of that page's live records (case 4705 below).
+none of that page's live records (case 4705 below). This form was mended
+later with the carried words of ``page_tuser`` and ``vic_tuser``
+(runs/carried_words.rst).
 
 2 Tests
 =======
