@@ -14,7 +14,8 @@ layouts added five findings (L1 to L5). The review of the
 first full pass added the outline findings (V1 to V4) and seven more
 (F1 to F7), and the 1.7:1 floorplan was read against the requirements
 by an engineer who had no part in it (P1 to P4). The pool that lends
-frame macros singly was read the same way (B1 to B6).
+frame macros singly was read the same way (B1 to B6), and so were the
+carried words of the page streams (C1 to C5).
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. A bench run is named by its
 ``+test`` plusarg (tb/otaru_tb.sv), and a model by its file (protocol/).
@@ -270,3 +271,51 @@ cleared the pool. The reading did not cover detailed routing, the fast
 corner, gate-level simulation, equivalence, scan, power or the protocol
 model, which the sign-off run covers, nor the full bench at other than
 three heads.
+
+9 Carried words
+===============
+
+The carried words of ``page_tuser`` and ``vic_tuser`` (spec section 2.3,
+interface sections 2.1 and 4.4) were read at commit 11d6478 against the
+requirements and the interface by an engineer who had no part in them.
+The reading worked the head's seal paths, the relocator's choice at beat
+0 after left-out, truncated and bad pages, skip and abort answers, the
+half boundary, a wrong or zero field, and timing. It ran the benches of
+that commit, a copy of them widened for the field, probes of the seals
+and of the relocator's choices, and synthesis. The findings are listed
+below.
+
+==== ======================================== ====== ============================================ =====================
+Row  Failing case                             Sev.   Fix or reason                                Covered by
+==== ======================================== ====== ============================================ =====================
+C1   The benches still drove a 27-bit         high   Bench and unit benches widened; the page     error (case 4705),
+     ``tuser``, so the field went unchecked          sink checks the field of every page; case    every run (page
+     and case 4705 only noted 0 of 4 live            4705 requires 4 of 4 and no notice           check), make unit
+     records relocated                               (3775465 to 3c1cbe1)
+C2   After a truncated page the next page     medium Open: not mended in this layout. With the    error (TRUNC_INSIDE)
+     takes the field even where the parser           field returned, as section 2.1 requires,
+     knows the tail of a record cut in the           the page's live records are relocated. A
+     part received, so a zero or wrong field         later RTL can keep its own count after a
+     loses that page's live records, which           cut inside the part received and take the
+     8319162 relocated                               field only for a record begun in the
+                                                     missing part.
+C3   The field is not compared with the       medium Open: the outcome is given in interface      none
+     remainder of a record the engine                4.4. A compare at beat 0 would also find a
+     follows, so a sequencer that drops it           corrupted length in a page's last record,
+     is found only at pages that need it             which the slot table cannot show.
+C4   The port change voids the signed-off     medium Laid out again and signed off                runs/carried_words,
+     layout and its views                            (runs/carried_words.rst)                     sign-off
+C5   Pin counts, the sequencer's new          low    Integration 1.1 and 1.2, spec 2.3 and this   none (text)
+     storage, spec 2.3's wording and the             section written
+     review record out of date
+==== ======================================== ====== ============================================ =====================
+
+The other cases found nothing. Every seal path gave the carried words of
+its page (311 pages without a mismatch in six runs), the relocator took
+the first page sent, a dead record carried between two sent pages, a
+left-out page before a spanning dead record and a record carried into a
+left-out page as the interface says, and no parse from word 0 is left.
+The field's own paths have over 200 ps of slack in synthesis. The reading
+did not simulate the half-boundary skip, a record begun in the missing
+part of a truncated page, abort or reset during a skip, or fields above
+513, and covered no layout.

@@ -82,6 +82,11 @@ Order Interface   Pins  Signals, west to east
                         signals of each channel in alphabetical order
 ===== =========== ===== ==================================================
 
+Release 1.1 had a 27-bit ``tuser`` on ``page_`` and ``vic_``. Bits 36:27
+now carry each page's carried words (doc/interface.rst section 2.1),
+which the sequencer stores with the page and returns on ``vic_tuser``
+when it reads the page back for a victim.
+
 The south edge holds the ports below, west to east. clk_fab lies toward
 the AXI4 logic in the east.
 

@@ -422,7 +422,10 @@ Where a record of the page before continues into a page, the engine
 follows that record's length. At every other page it skips the carried
 words of ``vic_tuser`` before the first header. This applies to the first
 page sent, a page after a left-out page, and a page after a truncated
-page or a framing error in a slot table.
+page or a framing error in a slot table. The carried words are not
+compared with the length of a record that the engine follows. Wrong
+carried words on a page that needs them give a crc or framing notice for
+that page, and its live records are not relocated.
 
 Every copy that the engine writes is a well-formed record (section 2.3),
 also when its victim page is not. A word 1 that is not zero but has the

@@ -149,12 +149,13 @@ record carried into a page that is left out is judged by its own bitmap
 and hazard answer: one that is not live is closed with zero words and no
 notice, and a live one is a framing error.
 
-A page into which no record of the page before is carried, such as the
-first page sent or one after a left-out or truncated page, is parsed
-after the carried words that come with it on ``vic_tuser``. The slot
-table lies at the end of the page, so without them the parser could not
-tell the tail of a record begun in a page it never saw from the first
-header. The head takes the carried words at the seal, from slot entry 0
+Where a record of the page before continues into a page that was sent in
+full, the relocator follows that record's length. Every other page, such
+as the first page sent or one after a left-out page, a truncated page or
+a bad slot table, is parsed after the carried words that come with it on
+``vic_tuser``. The slot table lies at the end of the page, so without them
+the parser could not tell the tail of a record begun in a page it never
+saw, or saw only in part, from the first header. The head takes the carried words at the seal, from slot entry 0
 or from the tail's length when no record starts in the page, and the pool
 keeps them with the page address until egress sends them on
 ``page_tuser``.
