@@ -292,8 +292,8 @@ C1   The benches still drove a 27-bit         high   Bench and unit benches wide
      ``tuser``, so the field went unchecked          sink checks the field of every page; case    every run (page
      and case 4705 only noted 0 of 4 live            4705 requires 4 of 4 and no notice           check), make unit
      records relocated                               (3775465 to 3c1cbe1)
-C2   After a truncated page the next page     medium Open: not mended in this layout. With the    error (TRUNC_INSIDE)
-     takes the field even where the parser           field returned, as section 2.1 requires,
+C2   After a truncated page the next page     medium Open: not mended in this layout. With the    error (cases 4706,
+     takes the field even where the parser           field returned, as section 2.1 requires,     4707)
      knows the tail of a record cut in the           the page's live records are relocated. A
      part received, so a zero or wrong field         later RTL can keep its own count after a
      loses that page's live records, which           cut inside the part received and take the
