@@ -14,9 +14,9 @@ ps, each with its own reset, and has full scan in 32 chains. The stream
 and AXI4 ports are placed on the north edge, and the clocks, resets and
 scan ports on the south edge. The ports are specified in doc/interface.rst
 and the design in doc/spec.rst. Figures of the final layout are those of
-the sign-off run of commit b6a7bde, the layout of 4b3cb6e
-(runs/six_mends.rst, section 5), whose only open check is the goals of
-the single-path page rates.
+the sign-off run of commit 1563183, the layout of a69ee26
+(runs/carried_words.rst, section 4), whose only open check is the goals
+of the single-path page rates.
 
 1 Outline and pins
 ==================
@@ -196,9 +196,9 @@ The sign-off IR check feeds each net at four points along each of its M9
 straps under each of its pads, at 2 and 6 um either side of the pad
 centre. flow/power_feeds.py takes these from the final DEF into
 signoff/otaru_power.toml, 112 points on VDD and 112 on VSS. At the
-sign-off power of 166.6 mW the drop was 1.67% (11.7 mV) on VDD at a heap
-macro and 1.56% (10.9 mV) on VSS at the south-west frame macro, and at
-1.25 times full load 2.09% and 1.95% (doc/ir_vdd.png, doc/ir_vss.png,
+sign-off power of 167.2 mW the drop was 1.66% (11.6 mV) on VDD at a heap
+macro and 1.57% (11.0 mV) on VSS at the south-west frame macro, and at
+1.25 times full load 2.07% and 1.96% (doc/ir_vdd.png, doc/ir_vss.png,
 from ``make ir-map``).
 
 4 Port timing
@@ -242,9 +242,9 @@ SRAMs. The outputs axi_awid, axi_arid, axi_awlen, axi_arlen, axi_awsize,
 axi_arsize, axi_awburst, axi_arburst, axi_wdata and bits 8 to 0 of
 axi_awaddr and axi_araddr are constant (signoff/otaru.toml).
 
-With these budgets the final layout has a worst setup slack of +54.1 ps
-in func and +473.2 ps in shift at SS, and a worst hold slack of +12.7 ps
-over both corners and modes.
+With these budgets the final layout has a worst setup slack of +5.9 ps
+in func (page_tready to the egress queue count) and +453.2 ps in shift
+at SS, and a worst hold slack of +12.0 ps over both corners and modes.
 
 5 Clocks
 ========
@@ -263,10 +263,10 @@ clk_fab   700 MHz    1428 ps   5000 ps   AXI4 bursts, and the clk_fab halves of
 ========= ========== ========= ========= ======================================
 
 The setup uncertainty is 30 ps and the hold uncertainty 8 ps in both
-modes. At SS the mean arrival at the registers is 397 ps after the
-clk_core pin and 277 ps after the clk_fab pin. The port registers lie
-within 43 ps of that mean on clk_core (u_put_ingress.ready_reg, the
-latest) and within 7 ps on clk_fab, against 5% of each period.
+modes. At SS the mean arrival at the registers is 406 ps after the
+clk_core pin and 275 ps after the clk_fab pin. The port registers lie
+within 29 ps of that mean on clk_core (u_frame_pool.read_q, the latest)
+and within 10 ps on clk_fab, against 5% of each period.
 
 The two clocks are asynchronous and may come from unrelated sources. The
 paths between them are the crossings listed below (rtl/axi_master.sv).
@@ -393,17 +393,17 @@ Idle       ``+test=idle``     configured, then 4,000 cycles with no traffic
 ========== ================== ==========================================================
 
 The power in each workload window is listed below in mW, from
-checks/power.py on the final layout of 4b3cb6e (``make checks`` after the
-sign-off run of b6a7bde). The
+checks/power.py on the final layout of a69ee26 (``make checks`` after the
+sign-off run of 1563183). The
 SRAM part is an estimate (section 10).
 
 ============ ==================== ====================== ====================
 Power        Full load            Partial                Idle
 ============ ==================== ====================== ====================
-Cells        34.94                8.51                   0.94
+Cells        35.51                8.75                   1.11
 SRAM         14.17                2.71                   0.00
-Total        49.12                11.23                  0.94
-Cell share   100%                 24.4%                  2.7%
+Total        49.68                11.46                  1.11
+Cell share   100%                 24.7%                  3.1%
 ============ ==================== ====================== ====================
 
 The cell share is the standard-cell power against that of full load, which
@@ -416,7 +416,7 @@ was chosen), since page egress at one beat a
 cycle bounds the beats that the heads take from both streams. The
 partial window opens after 1,000 put beats, and the idle window of 2,500
 cycles opens after 1,000 quiet cycles. The sign-off power check, on the
-workload run, gave 166.6 mW: 34.5 mW of cells, 50.1 mW that the macros'
+workload run, gave 167.2 mW: 35.1 mW of cells, 50.1 mW that the macros'
 own Liberty views give (mostly clock pin energy), and 82.0 mW of the SRAM
 estimate at one access per cycle.
 

@@ -105,3 +105,53 @@ a69ee26           ECO        +14.0     +12.5               0
 
 The die grew to 391.338 by 232.200 um with the synthesized area, and the
 power feeds were written again (1563183).
+
+4 Sign-off
+==========
+
+``make signoff SIGNOFF_JOBS=6 THREADS=8 SIGNOFF_ARGS=--record`` ran on
+1563183, the layout of a69ee26 with its power feeds, in 3 h 39 min. It
+ended SIGNOFF OPEN with 27 checks passed and only goals open, and wrote
+its figures to runs/signoff.csv (power 167.20 mW, 80,783 synthesized
+cells, die 90,869 um2).
+
+============= ======== ===================================================
+Check         Verdict  Figure or item
+============= ======== ===================================================
+slack         pass     setup +5.9 ps (func SS, page_tready to
+                       u_page_egress.queue_count[2]), +453.2 ps (shift
+                       SS); hold +12.0 ps (FF); 45 of 45 items
+electrical    pass     worst slew 300.3 ps of 320 ps (_09705_/A)
+clocks        pass     16 of 16; clock slew 25.3 ps at TT; port skew
+                       28.9 ps at SS against 47.6 ps
+                       (u_frame_pool.read_q[2])
+ir            pass     1.66% (11.6 mV) on VDD, 1.57% (11.0 mV) on VSS
+bench         pass     16 of 16; bench_host_page_cycles 533,
+                       bench_reloc_page_cycles 539, bench_page_cycles 512
+gatesim       pass     24 of 24
+mutants       pass     2 of 2; survivors 5, 22 (all), 93, 106, 109
+                       (control); 24 and 26 set aside and redrawn
+goals         open     2 of 4: bench_host_page_cycles 533 and
+                       bench_reloc_page_cycles 539 against 512, both
+                       listed in signoff/pending
+drc, lvs,     pass     all items
+routing,
+macros, grid,
+power, equiv,
+rtl,
+crossings,
+coverage,
+and the rest
+============= ======== ===================================================
+
+Setup fell from +54.1 ps (the sign-off of b6a7bde) to +5.9 ps, on an
+input port path whose budget counts from the mean clock arrival. The ECO
+stage read +14.0 ps with its own extraction.
+
+Survivors 22 and 93 are clock-gate enables that the unit proofs answer,
+and 109 is the older-page table select that tb/pool_select_check.sv
+answers (108 in the sign-off of b6a7bde). Survivor 106 stops the
+relocator from clearing late_seen when it accepts a page, so after one
+truncated page every later page of the victim takes its carried words
+instead of following a carried record. With correct carried words nothing differs.
+Survivor 5, a heap level's vacancy update, was not looked into.

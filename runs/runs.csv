@@ -65,3 +65,4 @@ grt_carried_words,e3108ce,grt,-60.1,-1036.8,9.8,687,,59536
 grt_frame_feeds,a69ee26,grt,-9.9,-19.0,1.3,567,,59384
 route_frame_feeds,a69ee26,route,-0.6,-0.6,7.4,567,0,59384
 eco_frame_feeds,a69ee26,eco,14.0,0.0,12.5,,0,59662
+carried_words_signoff,1563183,signoff,5.9,0,12.0,,,59662
