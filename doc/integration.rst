@@ -14,9 +14,9 @@ ps, each with its own reset, and has full scan in 32 chains. The stream
 and AXI4 ports are placed on the north edge, and the clocks, resets and
 scan ports on the south edge. The ports are specified in doc/interface.rst
 and the design in doc/spec.rst. Figures of the final layout are those of
-the sign-off run of commit b6a7bde, the layout of 4b3cb6e
-(runs/six_mends.rst, section 5), whose only open check is the goals of
-the single-path page rates.
+the sign-off run of commit 1563183, the layout of a69ee26
+(runs/carried_words.rst, section 4), whose only open check is the goals
+of the single-path page rates.
 
 1 Outline and pins
 ==================
@@ -29,14 +29,14 @@ The outline of the final layout is given below.
 ==================== ====================================================
 Item                 Value
 ==================== ====================================================
-Die                  390.906 x 231.930 um, lower-left
+Die                  391.338 x 232.200 um, lower-left
                      corner at (0, 0)
-Core                 386.586 x 227.610 um,
+Core                 387.018 x 227.880 um,
                      lower-left corner at (2.160, 2.160)
                      um
-Core utilization     67% (cells, taps and macros)
+Core utilization     68% (cells, taps and macros)
 SRAM macros          24, all upright (doc/spec.rst section 3)
-Signal pins          1,747 (1,677 north, 70 south, none east or west)
+Signal pins          1,767 (1,697 north, 70 south, none east or west)
 Supply pins          VDD and VSS on M9 and M8 (section 3.2)
 ==================== ====================================================
 
@@ -59,10 +59,10 @@ track of its layer, within 0.07 um.
 ====== ===== ==================================== ======================
 Edge   Pins  Stretch                              Pitch
 ====== ===== ==================================== ======================
-North  1,677 whole edge less 3 um at each corner  0.2295
+North  1,697 whole edge less 3 um at each corner  0.2271
                                                   um
-South  70    x = 244.332 to        0.428
-             273.872 um              um
+South  70    x = 244.332 to        0.435
+             274.320 um              um
 ====== ===== ==================================== ======================
 
 The north edge holds the interfaces of doc/interface.rst section 1.2 in
@@ -76,11 +76,16 @@ Order Interface   Pins  Signals, west to east
 1     ``put_``    291   tdata[0] to tdata[255], tkeep[0] to tkeep[31],
                         tlast, tvalid, tready
 2     ``idx_``    132   tdata, tuser, tvalid, tready
-3     ``page_``   286   tdata, tuser, tlast, tvalid, tready
-4     ``vic_``    286   tdata, tuser, tlast, tvalid, tready
+3     ``page_``   296   tdata, tuser, tlast, tvalid, tready
+4     ``vic_``    296   tdata, tuser, tlast, tvalid, tready
 5     ``axi_``    682   AW, W, B, AR and R channels in that order, and the
                         signals of each channel in alphabetical order
 ===== =========== ===== ==================================================
+
+Release 1.1 had a 27-bit ``tuser`` on ``page_`` and ``vic_``. Bits 36:27
+now carry each page's carried words (doc/interface.rst section 2.1),
+which the sequencer stores with the page and returns on ``vic_tuser``
+when it reads the page back for a victim.
 
 The south edge holds the ports below, west to east. clk_fab lies toward
 the AXI4 logic in the east.
@@ -191,9 +196,9 @@ The sign-off IR check feeds each net at four points along each of its M9
 straps under each of its pads, at 2 and 6 um either side of the pad
 centre. flow/power_feeds.py takes these from the final DEF into
 signoff/otaru_power.toml, 112 points on VDD and 112 on VSS. At the
-sign-off power of 166.6 mW the drop was 1.67% (11.7 mV) on VDD at a heap
-macro and 1.56% (10.9 mV) on VSS at the south-west frame macro, and at
-1.25 times full load 2.09% and 1.95% (doc/ir_vdd.png, doc/ir_vss.png,
+sign-off power of 167.2 mW the drop was 1.66% (11.6 mV) on VDD at a heap
+macro and 1.57% (11.0 mV) on VSS at the south-west frame macro, and at
+1.25 times full load 2.07% and 1.96% (doc/ir_vdd.png, doc/ir_vss.png,
 from ``make ir-map``).
 
 4 Port timing
@@ -237,9 +242,9 @@ SRAMs. The outputs axi_awid, axi_arid, axi_awlen, axi_arlen, axi_awsize,
 axi_arsize, axi_awburst, axi_arburst, axi_wdata and bits 8 to 0 of
 axi_awaddr and axi_araddr are constant (signoff/otaru.toml).
 
-With these budgets the final layout has a worst setup slack of +54.1 ps
-in func and +473.2 ps in shift at SS, and a worst hold slack of +12.7 ps
-over both corners and modes.
+With these budgets the final layout has a worst setup slack of +5.9 ps
+in func (page_tready to the egress queue count) and +453.2 ps in shift
+at SS, and a worst hold slack of +12.0 ps over both corners and modes.
 
 5 Clocks
 ========
@@ -258,10 +263,10 @@ clk_fab   700 MHz    1428 ps   5000 ps   AXI4 bursts, and the clk_fab halves of
 ========= ========== ========= ========= ======================================
 
 The setup uncertainty is 30 ps and the hold uncertainty 8 ps in both
-modes. At SS the mean arrival at the registers is 397 ps after the
-clk_core pin and 277 ps after the clk_fab pin. The port registers lie
-within 43 ps of that mean on clk_core (u_put_ingress.ready_reg, the
-latest) and within 7 ps on clk_fab, against 5% of each period.
+modes. At SS the mean arrival at the registers is 406 ps after the
+clk_core pin and 275 ps after the clk_fab pin. The port registers lie
+within 29 ps of that mean on clk_core (u_frame_pool.read_q, the latest)
+and within 10 ps on clk_fab, against 5% of each period.
 
 The two clocks are asynchronous and may come from unrelated sources. The
 paths between them are the crossings listed below (rtl/axi_master.sv).
@@ -388,17 +393,17 @@ Idle       ``+test=idle``     configured, then 4,000 cycles with no traffic
 ========== ================== ==========================================================
 
 The power in each workload window is listed below in mW, from
-checks/power.py on the final layout of 4b3cb6e (``make checks`` after the
-sign-off run of b6a7bde). The
+checks/power.py on the final layout of a69ee26 (``make checks`` after the
+sign-off run of 1563183). The
 SRAM part is an estimate (section 10).
 
 ============ ==================== ====================== ====================
 Power        Full load            Partial                Idle
 ============ ==================== ====================== ====================
-Cells        34.94                8.51                   0.94
+Cells        35.51                8.75                   1.11
 SRAM         14.17                2.71                   0.00
-Total        49.12                11.23                  0.94
-Cell share   100%                 24.4%                  2.7%
+Total        49.68                11.46                  1.11
+Cell share   100%                 24.7%                  3.1%
 ============ ==================== ====================== ====================
 
 The cell share is the standard-cell power against that of full load, which
@@ -411,7 +416,7 @@ was chosen), since page egress at one beat a
 cycle bounds the beats that the heads take from both streams. The
 partial window opens after 1,000 put beats, and the idle window of 2,500
 cycles opens after 1,000 quiet cycles. The sign-off power check, on the
-workload run, gave 166.6 mW: 34.5 mW of cells, 50.1 mW that the macros'
+workload run, gave 167.2 mW: 35.1 mW of cells, 50.1 mW that the macros'
 own Liberty views give (mostly clock pin energy), and 82.0 mW of the SRAM
 estimate at one access per cycle.
 

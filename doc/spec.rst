@@ -149,12 +149,13 @@ record carried into a page that is left out is judged by its own bitmap
 and hazard answer: one that is not live is closed with zero words and no
 notice, and a live one is a framing error.
 
-A page into which no record of the page before is carried, such as the
-first page sent or one after a left-out or truncated page, is parsed
-after the carried words that come with it on ``vic_tuser``. The slot
-table lies at the end of the page, so without them the parser could not
-tell the tail of a record begun in a page it never saw from the first
-header. The head takes the carried words at the seal, from slot entry 0
+Where a record of the page before continues into a page that was sent in
+full, the relocator follows that record's length. Every other page, such
+as the first page sent or one after a left-out page, a truncated page or
+a bad slot table, is parsed after the carried words that come with it on
+``vic_tuser``. The slot table lies at the end of the page, so without them
+the parser could not tell the tail of a record begun in a page it never
+saw, or saw only in part, from the first header. The head takes the carried words at the seal, from slot entry 0
 or from the tail's length when no record starts in the page, and the pool
 keeps them with the page address until egress sends them on
 ``page_tuser``.
@@ -291,11 +292,11 @@ settle.
 
 The die is sized from the synthesized cell area and the macro area at
 63% starting utilization with an aspect ratio of 1.7, the long edge
-north. The three-head netlist (13,553 um2 of cells and 41,822 um2 of
-macros) gives a core of 386.6 by 227.4 um, which the site and row grid
-make 386.586 by 227.610 um, and a die of 390.906 by 231.930 um (90,663
+north. The three-head netlist (13,673 um2 of cells and 41,822 um2 of
+macros) gives a core of 387.0 by 227.6 um, which the site and row grid
+make 387.018 by 227.880 um, and a die of 391.338 by 232.200 um (90,869
 um2). All wide interfaces are on the north edge in the
-neighbours' pin order, west to east: put, idx, page, vic, axi (1,677
+neighbours' pin order, west to east: put, idx, page, vic, axi (1,697
 pins, alternating M5 and M7). Clocks, resets and scan (70 pins) take the
 stretch of the south edge between the frames and the segment table,
 which no macro covers.
