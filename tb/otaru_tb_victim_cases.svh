@@ -13,10 +13,14 @@
 
   // Cases in the order of their scores, so one rebuild queues them all.
   // Cases 0 to 2 are the cut pages.
-  localparam int VICTIM_CASE_AFTER_SPAN  = 3;
-  localparam int VICTIM_CASE_BEFORE_SENT = 4;
-  localparam int VICTIM_CASE_BEFORE_LEFT = 5;
-  localparam int VICTIM_CASE_COUNT       = 6;
+  localparam int VICTIM_CASE_AFTER_SPAN    = 3;
+  localparam int VICTIM_CASE_BEFORE_SENT   = 4;
+  localparam int VICTIM_CASE_BEFORE_LEFT   = 5;
+  localparam int VICTIM_CASE_TRUNC_INSIDE  = 6;
+  localparam int VICTIM_CASE_TRUNC_MISSING = 7;
+  localparam int VICTIM_CASE_COUNT         = 8;
+
+  localparam int VICTIM_TRUNC_BEAT = 400;
 
   localparam int VICTIM_WAIT_MESSAGE = 0;
   localparam int VICTIM_WAIT_NOTICE = 1;
@@ -104,6 +108,27 @@
     send_urgent(victim_end_packet(segment, pages.size()));
   endfunction
 
+  // Every live record of the page must be relocated by victim done
+  function automatic bit victim_case_page_relocated(int segment, int page, int expected, string label);
+    int live;
+    int relocated;
+    live = 0;
+    relocated = 0;
+    foreach (victim_case_entries[segment][position])
+      if (location_page(victim_case_entries[segment][position].where) == page
+          && victim_case_entries[segment][position].map_bit) begin
+        live++;
+        relocated += victim_case_entries[segment][position].relocated;
+      end
+    note($sformatf("%s: %0d of %0d live records of page %0d relocated", label, relocated, live, page));
+    if (live != expected || relocated != live) begin
+      fail($sformatf("%s: %0d of %0d live records of page %0d relocated before victim done, expected %0d of %0d",
+                     label, relocated, live, page, expected, expected));
+      return 0;
+    end
+    return 1;
+  endfunction
+
   // ----------------------------------------------------------------
   // Victim pages of the cases
   // ----------------------------------------------------------------
@@ -184,6 +209,72 @@
       fail($sformatf("bench layout of segment %0d is off", segment));
   endfunction
 
+  // Page 4 holds live records and ends with tlast on beat 400. A live
+  // record starts at each word of starts, and the last of them runs 20 or
+  // more words into page 5, which then holds four live records. The
+  // records of starts are cut by the tlast or lie wholly past it.
+  function automatic void build_truncated_span(int segment, int starts [$]);
+    int words;
+    int count;
+    int size;
+    int first;
+    int tail;
+    int lengths [$];
+    bit live [$];
+    victim_entry entry;
+    vic_page page;
+
+    // Live records up to the first start
+    words = starts[0];
+    count = (words + LONGEST_RECORD_WORDS - 1) / LONGEST_RECORD_WORDS;
+    for (int part = 0; part < count; part++) begin
+      size = words / (count - part);
+      lengths.push_back(8 * (size - 3));
+      live.push_back(1);
+      words -= size;
+    end
+    first = lengths.size();
+
+    // Records at the starts, the last one carried into page 5
+    for (int index = 1; index < starts.size(); index++) begin
+      lengths.push_back(8 * (starts[index] - starts[index - 1] - 3));
+      live.push_back(1);
+    end
+    tail = host_random.range(LONGEST_RECORD_WORDS - RECORD_WORDS + starts[$], 20);
+    lengths.push_back(8 * (RECORD_WORDS - starts[$] + tail - 3));
+    live.push_back(1);
+    for (int number = 0; number < 4; number++) begin
+      lengths.push_back(host_random.range(1500));
+      live.push_back(1);
+    end
+    victim_case_group(segment, 4, lengths, live);
+
+    // Layout check
+    foreach (starts[index]) begin
+      entry = victim_case_entries[segment][first + index];
+      if (location_page(entry.where) != 4 || entry.offset != starts[index] || !entry.map_bit)
+        fail($sformatf("bench placed record %0d of segment %0d at page %0d word %0d with map bit %0d, intended page 4 word %0d with map bit 1",
+                       first + index, segment, location_page(entry.where), entry.offset, entry.map_bit, starts[index]));
+    end
+    if (victim_case_page(segment, 5).carried != tail)
+      fail($sformatf("bench gave page 5 of segment %0d %0d carried words, intended %0d", segment,
+                     victim_case_page(segment, 5).carried, tail));
+    for (int index = first + starts.size(); index < victim_case_entries[segment].size(); index++) begin
+      entry = victim_case_entries[segment][index];
+      if (location_page(entry.where) != 5 || !entry.map_bit
+          || (index == first + starts.size() && entry.offset != tail))
+        fail($sformatf("bench placed record %0d of segment %0d at page %0d word %0d with map bit %0d, intended page 5%s with map bit 1",
+                       index, segment, location_page(entry.where), entry.offset, entry.map_bit,
+                       (index == first + starts.size()) ? $sformatf(" word %0d", tail) : ""));
+    end
+
+    // Cut at beat 400
+    page = victim_case_page(segment, 4);
+    page.beats = VICTIM_TRUNC_BEAT + 1;
+    foreach (starts[index])
+      victim_case_entries[segment][first + index].skipped = 1;
+  endfunction
+
   // ----------------------------------------------------------------
   // Runs of the cases
   // ----------------------------------------------------------------
@@ -211,16 +302,16 @@
   task automatic run_victim_case(int index, output bit ok);
     int segment;
     int sent [$];
-    int relocated;
-    int live;
     string label;
 
     segment = VICTIM_CASE_SEGMENT + index;
     case (index)
-      VICTIM_CASE_AFTER_SPAN:  label = "page 1 left out after a span that is not live";
-      VICTIM_CASE_BEFORE_SENT: label = "pages 4 and 5 with a span that is not live";
-      VICTIM_CASE_BEFORE_LEFT: label = "page 4 left out before a span that is not live";
-      default:          label = $sformatf("page cut after the key in beat %0d", victim_cut_beats[index]);
+      VICTIM_CASE_AFTER_SPAN:    label = "page 1 left out after a span that is not live";
+      VICTIM_CASE_BEFORE_SENT:   label = "pages 4 and 5 with a span that is not live";
+      VICTIM_CASE_BEFORE_LEFT:   label = "page 4 left out before a span that is not live";
+      VICTIM_CASE_TRUNC_INSIDE:  label = "page 4 cut inside the record carried into page 5";
+      VICTIM_CASE_TRUNC_MISSING: label = "page 4 cut before the record carried into page 5";
+      default:                   label = $sformatf("page cut after the key in beat %0d", victim_cut_beats[index]);
     endcase
 
     // A rebuild reads all 8,192 entries before the first victim
@@ -250,22 +341,29 @@
         sent = '{5};
         victim_case_send(segment, sent);
         victim_case_wait(VICTIM_WAIT_DONE, board.victims_done + 1, label, ok);
+        if (ok)
+          ok = victim_case_page_relocated(segment, 5, 4, label);
+      end
+      // After the truncated page, page 5 is parsed after its own carried
+      // words. Any further error notice fails in the scoreboard.
+      VICTIM_CASE_TRUNC_INSIDE, VICTIM_CASE_TRUNC_MISSING: begin
+        board.expect_error(NOTE_TRUNCATED, segment, 4);
+        sent = '{4, 5};
+        victim_case_send(segment, sent);
+        victim_case_wait(VICTIM_WAIT_NOTICE, victim_error_notices() + 1, label, ok);
         if (!ok)
           return;
-        live = 0;
-        relocated = 0;
+        answer(0);
+        victim_case_wait(VICTIM_WAIT_DONE, board.victims_done + 1, label, ok);
+        if (!ok)
+          return;
         foreach (victim_case_entries[segment][position])
-          if (location_page(victim_case_entries[segment][position].where) == 5
-              && victim_case_entries[segment][position].map_bit) begin
-            live++;
-            relocated += victim_case_entries[segment][position].relocated;
+          if (victim_case_entries[segment][position].skipped && victim_case_entries[segment][position].relocated) begin
+            fail($sformatf("%s: cut record %08h relocated", label, victim_case_entries[segment][position].where));
+            ok = 0;
           end
-        note($sformatf("%s: %0d of %0d live records of page 5 relocated", label, relocated, live));
-        if (live != 4 || relocated != live) begin
-          fail($sformatf("%s: %0d of %0d live records of page 5 relocated before victim done, expected 4 of 4",
-                         label, relocated, live));
+        if (!victim_case_page_relocated(segment, 5, 4, label))
           ok = 0;
-        end
       end
       default: begin
         board.expect_error(NOTE_TRUNCATED, segment, 0);
@@ -295,6 +393,9 @@
     build_after_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_AFTER_SPAN);
     build_before_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_BEFORE_SENT);
     build_before_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_BEFORE_LEFT);
+    build_truncated_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_TRUNC_INSIDE, '{4 * VICTIM_TRUNC_BEAT - 20});
+    build_truncated_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_TRUNC_MISSING,
+                         '{4 * VICTIM_TRUNC_BEAT - 100, 4 * VICTIM_TRUNC_BEAT + 100});
     victim_case_reset(0);
     for (int index = 0; index < VICTIM_CASE_COUNT; index++) begin
       run_victim_case(index, ok);
