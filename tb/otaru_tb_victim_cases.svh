@@ -213,12 +213,21 @@
   // record starts at each word of starts, and the last of them runs 20 or
   // more words into page 5, which then holds four live records. The
   // records of starts are cut by the tlast or lie wholly past it.
-  function automatic void build_truncated_span(int segment, int starts [$]);
+  //
+  // With onward set, page 5 goes on with records that are not live from
+  // the first granule after its live ones, the last of them running 20 or
+  // more words into page 6. Page 6 holds four live records after that tail
+  // and is given 8 carried words too many, which the engine must not use.
+  function automatic void build_truncated_span(int segment, int starts [$], bit onward = 0);
     int words;
     int count;
     int size;
     int first;
     int tail;
+    int start;
+    int boundary;
+    int spill;
+    int spans;
     int lengths [$];
     bit live [$];
     victim_entry entry;
@@ -243,9 +252,36 @@
     tail = host_random.range(LONGEST_RECORD_WORDS - RECORD_WORDS + starts[$], 20);
     lengths.push_back(8 * (RECORD_WORDS - starts[$] + tail - 3));
     live.push_back(1);
+    start = tail;
     for (int number = 0; number < 4; number++) begin
       lengths.push_back(host_random.range(1500));
       live.push_back(1);
+      if (number < 3)
+        start += (lengths[$] + 7) / 8 + 3;
+    end
+
+    // The fourth live record ends on a granule boundary, so that no record
+    // after it shares a map bit with it
+    spans = 0;
+    spill = 0;
+    if (onward) begin
+      boundary = (start / 128 + 1) * 128;
+      if (boundary - start < 3)
+        boundary += 128;
+      lengths[$] = 8 * (boundary - start - 3);
+      spill = host_random.range(200, 20);
+      words = RECORD_WORDS - boundary + spill;
+      spans = (words + LONGEST_RECORD_WORDS - 1) / LONGEST_RECORD_WORDS;
+      for (int part = 0; part < spans; part++) begin
+        size = words / (spans - part);
+        lengths.push_back(8 * (size - 3));
+        live.push_back(0);
+        words -= size;
+      end
+      for (int number = 0; number < 4; number++) begin
+        lengths.push_back(host_random.range(1500));
+        live.push_back(1);
+      end
     end
     victim_case_group(segment, 4, lengths, live);
 
@@ -259,13 +295,42 @@
     if (victim_case_page(segment, 5).carried != tail)
       fail($sformatf("bench gave page 5 of segment %0d %0d carried words, intended %0d", segment,
                      victim_case_page(segment, 5).carried, tail));
-    for (int index = first + starts.size(); index < victim_case_entries[segment].size(); index++) begin
+    for (int index = first + starts.size(); index < first + starts.size() + 4; index++) begin
       entry = victim_case_entries[segment][index];
       if (location_page(entry.where) != 5 || !entry.map_bit
           || (index == first + starts.size() && entry.offset != tail))
         fail($sformatf("bench placed record %0d of segment %0d at page %0d word %0d with map bit %0d, intended page 5%s with map bit 1",
                        index, segment, location_page(entry.where), entry.offset, entry.map_bit,
                        (index == first + starts.size()) ? $sformatf(" word %0d", tail) : ""));
+    end
+    if (onward) begin
+      for (int index = first + starts.size() + 4; index < first + starts.size() + 4 + spans; index++) begin
+        entry = victim_case_entries[segment][index];
+        if (location_page(entry.where) != 5 || entry.map_bit
+            || (index == first + starts.size() + 4 && entry.offset != boundary))
+          fail($sformatf("bench placed record %0d of segment %0d at page %0d word %0d with map bit %0d, intended page 5%s with map bit 0",
+                         index, segment, location_page(entry.where), entry.offset, entry.map_bit,
+                         (index == first + starts.size() + 4) ? $sformatf(" word %0d", boundary) : ""));
+      end
+      if (victim_case_page(segment, 6).carried != spill)
+        fail($sformatf("bench gave page 6 of segment %0d %0d carried words, intended %0d", segment,
+                       victim_case_page(segment, 6).carried, spill));
+      for (int index = first + starts.size() + 4 + spans; index < victim_case_entries[segment].size(); index++) begin
+        entry = victim_case_entries[segment][index];
+        if (location_page(entry.where) != 6 || !entry.map_bit
+            || (index == first + starts.size() + 4 + spans && entry.offset != spill))
+          fail($sformatf("bench placed record %0d of segment %0d at page %0d word %0d with map bit %0d, intended page 6%s with map bit 1",
+                         index, segment, location_page(entry.where), entry.offset, entry.map_bit,
+                         (index == first + starts.size() + 4 + spans) ? $sformatf(" word %0d", spill) : ""));
+      end
+      if (victim_case_entries[segment].size() != first + starts.size() + 8 + spans)
+        fail($sformatf("bench built %0d records in segment %0d, intended %0d", victim_case_entries[segment].size(),
+                       segment, first + starts.size() + 8 + spans));
+      page = victim_case_page(segment, 6);
+      page.carried = 10'(spill + 8);
+    end else if (victim_case_entries[segment].size() != first + starts.size() + 4) begin
+      fail($sformatf("bench built %0d records in segment %0d, intended %0d", victim_case_entries[segment].size(),
+                     segment, first + starts.size() + 4));
     end
 
     // Cut at beat 400
@@ -346,14 +411,30 @@
       end
       // After the truncated page, page 5 is parsed after its own carried
       // words. Any further error notice fails in the scoreboard.
+      //
+      // Case 4706 then sends page 5 again. The order notice comes while the
+      // record that is not live runs on, so its tail is left to be skipped.
+      // Page 5 was sent in full, so page 6 must skip that tail and not its
+      // own carried words, which are 8 too many.
       VICTIM_CASE_TRUNC_INSIDE, VICTIM_CASE_TRUNC_MISSING: begin
         board.expect_error(NOTE_TRUNCATED, segment, 4);
-        sent = '{4, 5};
+        if (index == VICTIM_CASE_TRUNC_INSIDE) begin
+          board.expect_error(NOTE_ORDER, segment, 5);
+          sent = '{4, 5, 5, 6};
+        end else begin
+          sent = '{4, 5};
+        end
         victim_case_send(segment, sent);
         victim_case_wait(VICTIM_WAIT_NOTICE, victim_error_notices() + 1, label, ok);
         if (!ok)
           return;
         answer(0);
+        if (index == VICTIM_CASE_TRUNC_INSIDE) begin
+          victim_case_wait(VICTIM_WAIT_NOTICE, victim_error_notices() + 1, label, ok);
+          if (!ok)
+            return;
+          answer(0);
+        end
         victim_case_wait(VICTIM_WAIT_DONE, board.victims_done + 1, label, ok);
         if (!ok)
           return;
@@ -363,6 +444,8 @@
             ok = 0;
           end
         if (!victim_case_page_relocated(segment, 5, 4, label))
+          ok = 0;
+        if (index == VICTIM_CASE_TRUNC_INSIDE && !victim_case_page_relocated(segment, 6, 4, label))
           ok = 0;
       end
       default: begin
@@ -393,7 +476,7 @@
     build_after_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_AFTER_SPAN);
     build_before_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_BEFORE_SENT);
     build_before_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_BEFORE_LEFT);
-    build_truncated_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_TRUNC_INSIDE, '{4 * VICTIM_TRUNC_BEAT - 20});
+    build_truncated_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_TRUNC_INSIDE, '{4 * VICTIM_TRUNC_BEAT - 20}, 1);
     build_truncated_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_TRUNC_MISSING,
                          '{4 * VICTIM_TRUNC_BEAT - 100, 4 * VICTIM_TRUNC_BEAT + 100});
     victim_case_reset(0);
