@@ -13,10 +13,14 @@
 
   // Cases in the order of their scores, so one rebuild queues them all.
   // Cases 0 to 2 are the cut pages.
-  localparam int VICTIM_CASE_AFTER_SPAN  = 3;
-  localparam int VICTIM_CASE_BEFORE_SENT = 4;
-  localparam int VICTIM_CASE_BEFORE_LEFT = 5;
-  localparam int VICTIM_CASE_COUNT       = 6;
+  localparam int VICTIM_CASE_AFTER_SPAN    = 3;
+  localparam int VICTIM_CASE_BEFORE_SENT   = 4;
+  localparam int VICTIM_CASE_BEFORE_LEFT   = 5;
+  localparam int VICTIM_CASE_TRUNC_INSIDE  = 6;
+  localparam int VICTIM_CASE_TRUNC_MISSING = 7;
+  localparam int VICTIM_CASE_COUNT         = 8;
+
+  localparam int VICTIM_TRUNC_BEAT = 400;
 
   localparam int VICTIM_WAIT_MESSAGE = 0;
   localparam int VICTIM_WAIT_NOTICE = 1;
@@ -104,6 +108,27 @@
     send_urgent(victim_end_packet(segment, pages.size()));
   endfunction
 
+  // Every live record of the page must be relocated by victim done
+  function automatic bit victim_case_page_relocated(int segment, int page, int expected, string label);
+    int live;
+    int relocated;
+    live = 0;
+    relocated = 0;
+    foreach (victim_case_entries[segment][position])
+      if (location_page(victim_case_entries[segment][position].where) == page
+          && victim_case_entries[segment][position].map_bit) begin
+        live++;
+        relocated += victim_case_entries[segment][position].relocated;
+      end
+    note($sformatf("%s: %0d of %0d live records of page %0d relocated", label, relocated, live, page));
+    if (live != expected || relocated != live) begin
+      fail($sformatf("%s: %0d of %0d live records of page %0d relocated before victim done, expected %0d of %0d",
+                     label, relocated, live, page, expected, expected));
+      return 0;
+    end
+    return 1;
+  endfunction
+
   // ----------------------------------------------------------------
   // Victim pages of the cases
   // ----------------------------------------------------------------
@@ -184,6 +209,137 @@
       fail($sformatf("bench layout of segment %0d is off", segment));
   endfunction
 
+  // Page 4 holds live records and ends with tlast on beat 400. A live
+  // record starts at each word of starts, and the last of them runs 20 or
+  // more words into page 5, which then holds four live records. The
+  // records of starts are cut by the tlast or lie wholly past it.
+  //
+  // With onward set, page 5 goes on with records that are not live from
+  // the first granule after its live ones, the last of them running 20 or
+  // more words into page 6. Page 6 holds four live records after that tail
+  // and is given 8 carried words too many, which the engine must not use.
+  function automatic void build_truncated_span(int segment, int starts [$], bit onward = 0);
+    int words;
+    int count;
+    int size;
+    int first;
+    int tail;
+    int start;
+    int boundary;
+    int spill;
+    int spans;
+    int lengths [$];
+    bit live [$];
+    victim_entry entry;
+    vic_page page;
+
+    // Live records up to the first start
+    words = starts[0];
+    count = (words + LONGEST_RECORD_WORDS - 1) / LONGEST_RECORD_WORDS;
+    for (int part = 0; part < count; part++) begin
+      size = words / (count - part);
+      lengths.push_back(8 * (size - 3));
+      live.push_back(1);
+      words -= size;
+    end
+    first = lengths.size();
+
+    // Records at the starts, the last one carried into page 5
+    for (int index = 1; index < starts.size(); index++) begin
+      lengths.push_back(8 * (starts[index] - starts[index - 1] - 3));
+      live.push_back(1);
+    end
+    tail = host_random.range(LONGEST_RECORD_WORDS - RECORD_WORDS + starts[$], 20);
+    lengths.push_back(8 * (RECORD_WORDS - starts[$] + tail - 3));
+    live.push_back(1);
+    start = tail;
+    for (int number = 0; number < 4; number++) begin
+      lengths.push_back(host_random.range(1500));
+      live.push_back(1);
+      if (number < 3)
+        start += (lengths[$] + 7) / 8 + 3;
+    end
+
+    // The fourth live record ends on a granule boundary, so that no record
+    // after it shares a map bit with it
+    spans = 0;
+    spill = 0;
+    if (onward) begin
+      boundary = (start / 128 + 1) * 128;
+      if (boundary - start < 3)
+        boundary += 128;
+      lengths[$] = 8 * (boundary - start - 3);
+      spill = host_random.range(200, 20);
+      words = RECORD_WORDS - boundary + spill;
+      spans = (words + LONGEST_RECORD_WORDS - 1) / LONGEST_RECORD_WORDS;
+      for (int part = 0; part < spans; part++) begin
+        size = words / (spans - part);
+        lengths.push_back(8 * (size - 3));
+        live.push_back(0);
+        words -= size;
+      end
+      for (int number = 0; number < 4; number++) begin
+        lengths.push_back(host_random.range(1500));
+        live.push_back(1);
+      end
+    end
+    victim_case_group(segment, 4, lengths, live);
+
+    // Layout check
+    foreach (starts[index]) begin
+      entry = victim_case_entries[segment][first + index];
+      if (location_page(entry.where) != 4 || entry.offset != starts[index] || !entry.map_bit)
+        fail($sformatf("bench placed record %0d of segment %0d at page %0d word %0d with map bit %0d, intended page 4 word %0d with map bit 1",
+                       first + index, segment, location_page(entry.where), entry.offset, entry.map_bit, starts[index]));
+    end
+    if (victim_case_page(segment, 5).carried != tail)
+      fail($sformatf("bench gave page 5 of segment %0d %0d carried words, intended %0d", segment,
+                     victim_case_page(segment, 5).carried, tail));
+    for (int index = first + starts.size(); index < first + starts.size() + 4; index++) begin
+      entry = victim_case_entries[segment][index];
+      if (location_page(entry.where) != 5 || !entry.map_bit
+          || (index == first + starts.size() && entry.offset != tail))
+        fail($sformatf("bench placed record %0d of segment %0d at page %0d word %0d with map bit %0d, intended page 5%s with map bit 1",
+                       index, segment, location_page(entry.where), entry.offset, entry.map_bit,
+                       (index == first + starts.size()) ? $sformatf(" word %0d", tail) : ""));
+    end
+    if (onward) begin
+      for (int index = first + starts.size() + 4; index < first + starts.size() + 4 + spans; index++) begin
+        entry = victim_case_entries[segment][index];
+        if (location_page(entry.where) != 5 || entry.map_bit
+            || (index == first + starts.size() + 4 && entry.offset != boundary))
+          fail($sformatf("bench placed record %0d of segment %0d at page %0d word %0d with map bit %0d, intended page 5%s with map bit 0",
+                         index, segment, location_page(entry.where), entry.offset, entry.map_bit,
+                         (index == first + starts.size() + 4) ? $sformatf(" word %0d", boundary) : ""));
+      end
+      if (victim_case_page(segment, 6).carried != spill)
+        fail($sformatf("bench gave page 6 of segment %0d %0d carried words, intended %0d", segment,
+                       victim_case_page(segment, 6).carried, spill));
+      for (int index = first + starts.size() + 4 + spans; index < victim_case_entries[segment].size(); index++) begin
+        entry = victim_case_entries[segment][index];
+        if (location_page(entry.where) != 6 || !entry.map_bit
+            || (index == first + starts.size() + 4 + spans && entry.offset != spill))
+          fail($sformatf("bench placed record %0d of segment %0d at page %0d word %0d with map bit %0d, intended page 6%s with map bit 1",
+                         index, segment, location_page(entry.where), entry.offset, entry.map_bit,
+                         (index == first + starts.size() + 4 + spans) ? $sformatf(" word %0d", spill) : ""));
+      end
+      if (victim_case_entries[segment].size() != first + starts.size() + 8 + spans)
+        fail($sformatf("bench built %0d records in segment %0d, intended %0d", victim_case_entries[segment].size(),
+                       segment, first + starts.size() + 8 + spans));
+      page = victim_case_page(segment, 6);
+      page.carried = 10'(spill + 8);
+    end else if (victim_case_entries[segment].size() != first + starts.size() + 4) begin
+      fail($sformatf("bench built %0d records in segment %0d, intended %0d", victim_case_entries[segment].size(),
+                     segment, first + starts.size() + 4));
+    end
+
+    // Cut at beat 400
+    page = victim_case_page(segment, 4);
+    page.beats = VICTIM_TRUNC_BEAT + 1;
+    foreach (starts[index])
+      victim_case_entries[segment][first + index].skipped = 1;
+  endfunction
+
   // ----------------------------------------------------------------
   // Runs of the cases
   // ----------------------------------------------------------------
@@ -211,16 +367,16 @@
   task automatic run_victim_case(int index, output bit ok);
     int segment;
     int sent [$];
-    int relocated;
-    int live;
     string label;
 
     segment = VICTIM_CASE_SEGMENT + index;
     case (index)
-      VICTIM_CASE_AFTER_SPAN:  label = "page 1 left out after a span that is not live";
-      VICTIM_CASE_BEFORE_SENT: label = "pages 4 and 5 with a span that is not live";
-      VICTIM_CASE_BEFORE_LEFT: label = "page 4 left out before a span that is not live";
-      default:          label = $sformatf("page cut after the key in beat %0d", victim_cut_beats[index]);
+      VICTIM_CASE_AFTER_SPAN:    label = "page 1 left out after a span that is not live";
+      VICTIM_CASE_BEFORE_SENT:   label = "pages 4 and 5 with a span that is not live";
+      VICTIM_CASE_BEFORE_LEFT:   label = "page 4 left out before a span that is not live";
+      VICTIM_CASE_TRUNC_INSIDE:  label = "page 4 cut inside the record carried into page 5";
+      VICTIM_CASE_TRUNC_MISSING: label = "page 4 cut before the record carried into page 5";
+      default:                   label = $sformatf("page cut after the key in beat %0d", victim_cut_beats[index]);
     endcase
 
     // A rebuild reads all 8,192 entries before the first victim
@@ -250,22 +406,47 @@
         sent = '{5};
         victim_case_send(segment, sent);
         victim_case_wait(VICTIM_WAIT_DONE, board.victims_done + 1, label, ok);
+        if (ok)
+          ok = victim_case_page_relocated(segment, 5, 4, label);
+      end
+      // After the truncated page, page 5 is parsed after its own carried
+      // words. Any further error notice fails in the scoreboard.
+      //
+      // Case 4706 then sends page 5 again. The order notice comes while the
+      // record that is not live runs on, so its tail is left to be skipped.
+      // Page 5 was sent in full, so page 6 must skip that tail and not its
+      // own carried words, which are 8 too many.
+      VICTIM_CASE_TRUNC_INSIDE, VICTIM_CASE_TRUNC_MISSING: begin
+        board.expect_error(NOTE_TRUNCATED, segment, 4);
+        if (index == VICTIM_CASE_TRUNC_INSIDE) begin
+          board.expect_error(NOTE_ORDER, segment, 5);
+          sent = '{4, 5, 5, 6};
+        end else begin
+          sent = '{4, 5};
+        end
+        victim_case_send(segment, sent);
+        victim_case_wait(VICTIM_WAIT_NOTICE, victim_error_notices() + 1, label, ok);
         if (!ok)
           return;
-        live = 0;
-        relocated = 0;
-        foreach (victim_case_entries[segment][position])
-          if (location_page(victim_case_entries[segment][position].where) == 5
-              && victim_case_entries[segment][position].map_bit) begin
-            live++;
-            relocated += victim_case_entries[segment][position].relocated;
-          end
-        note($sformatf("%s: %0d of %0d live records of page 5 relocated", label, relocated, live));
-        if (live != 4 || relocated != live) begin
-          fail($sformatf("%s: %0d of %0d live records of page 5 relocated before victim done, expected 4 of 4",
-                         label, relocated, live));
-          ok = 0;
+        answer(0);
+        if (index == VICTIM_CASE_TRUNC_INSIDE) begin
+          victim_case_wait(VICTIM_WAIT_NOTICE, victim_error_notices() + 1, label, ok);
+          if (!ok)
+            return;
+          answer(0);
         end
+        victim_case_wait(VICTIM_WAIT_DONE, board.victims_done + 1, label, ok);
+        if (!ok)
+          return;
+        foreach (victim_case_entries[segment][position])
+          if (victim_case_entries[segment][position].skipped && victim_case_entries[segment][position].relocated) begin
+            fail($sformatf("%s: cut record %08h relocated", label, victim_case_entries[segment][position].where));
+            ok = 0;
+          end
+        if (!victim_case_page_relocated(segment, 5, 4, label))
+          ok = 0;
+        if (index == VICTIM_CASE_TRUNC_INSIDE && !victim_case_page_relocated(segment, 6, 4, label))
+          ok = 0;
       end
       default: begin
         board.expect_error(NOTE_TRUNCATED, segment, 0);
@@ -295,6 +476,9 @@
     build_after_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_AFTER_SPAN);
     build_before_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_BEFORE_SENT);
     build_before_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_BEFORE_LEFT);
+    build_truncated_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_TRUNC_INSIDE, '{4 * VICTIM_TRUNC_BEAT - 20}, 1);
+    build_truncated_span(VICTIM_CASE_SEGMENT + VICTIM_CASE_TRUNC_MISSING,
+                         '{4 * VICTIM_TRUNC_BEAT - 100, 4 * VICTIM_TRUNC_BEAT + 100});
     victim_case_reset(0);
     for (int index = 0; index < VICTIM_CASE_COUNT; index++) begin
       run_victim_case(index, ok);
