@@ -70,6 +70,13 @@ The unit benches of the head, pool, write path and relocator were widened
 with the ports and pass (3c1cbe1). The pool bench matches each page's seal
 and exit on all 37 bits.
 
+Cases 4706 and 4707 (a0b22f8), added after the sign-off run, send page 4
+cut by tlast at beat 400 together with page 5. The record that runs into
+page 5 is cut in the part received in 4706 and begins in the missing part
+in 4707. Both pass. With page 5's carried words driven as 0 they fail with
+"unexpected victim error notice 04 segment 4706 page 5" and the same for
+4707.
+
 3 Layout
 ========
 
@@ -152,6 +159,12 @@ Survivors 22 and 93 are clock-gate enables that the unit proofs answer,
 and 109 is the older-page table select that tb/pool_select_check.sv
 answers (108 in the sign-off of b6a7bde). Survivor 106 stops the
 relocator from clearing late_seen when it accepts a page, so after one
-truncated page every later page of the victim takes its carried words
-instead of following a carried record. With correct carried words nothing differs.
-Survivor 5, a heap level's vacancy update, was not looked into.
+truncated page a later page takes its carried words instead of following
+the tail of a record that the engine skips after an order or AXI4 error.
+With correct carried words nothing differs. Case 4706 now sends pages 4,
+5, 5 and 6 with wrong carried words on page 6, where the second page 5
+is refused while a dead record runs on (51e91f0). With the mutation
+written into the RTL by hand it fails with "unexpected victim error
+notice 04 segment 4706 page 6", and it passes on the RTL. The sign-off's
+mutant check has not run it. Survivor 5, a heap level's vacancy update,
+was not looked into.
