@@ -155,9 +155,10 @@ Setup fell from +54.1 ps (the sign-off of b6a7bde) to +5.9 ps, on an
 input port path whose budget counts from the mean clock arrival. The ECO
 stage read +14.0 ps with its own extraction.
 
-Survivors 22 and 93 are clock-gate enables that the unit proofs answer,
+Survivors 22 and 93 are clock-gate enables that the unit proofs answered,
 and 109 is the older-page table select that tb/pool_select_check.sv
-answers (108 in the sign-off of b6a7bde). Survivor 106 stops the
+answered (108 in the sign-off of b6a7bde). Neither check was run again
+on this RTL, whose clock gates and table select did not change. Survivor 106 stops the
 relocator from clearing late_seen when it accepts a page, so after one
 truncated page a later page takes its carried words instead of following
 the tail of a record that the engine skips after an order or AXI4 error.
